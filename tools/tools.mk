@@ -45,6 +45,21 @@ $(SYNTH_DIR)/wms.v: $(call stamp,tools_wms_v,tools/synth.tcl $(RTL_FILES) $(FUNC
 	|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(SYNTH_DIR)/synth.log
 
+# synthesis of the release 1.1 copy, with the script and settings of release 1.0
+# Its stamp covers the patch and the sources it is applied to, so that a test-only change to the copy
+# does not start the layout ECO again.
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+
+$(ECO1_SYNTH_DIR)/wms.v: $(call stamp,tools_eco1_wms_v,tools/synth.tcl $(ECO1_PATCH) $(RTL_FILES) $(FUNC_SDC)) \
+    | $(ECO1_SRC)/design.json
+	rm -rf $(ECO1_SYNTH_DIR)
+	mkdir -p $(ECO1_SYNTH_DIR)
+	SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO1_RTL)" FUNC_SDC=$(FUNC_SDC) \
+	$(GATESYN) --run-record $(ECO1_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(ECO1_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(ECO1_SYNTH_DIR)/synth.log
+
 # equivalence of a netlist with the rtl
 # an x of the reference is a free value that the netlist must match in every reachable state, so an x
 # that can be reached fails the proof; the x findings of the reference are printed for the record
@@ -98,14 +113,20 @@ eqcheck-placed:
 	test -f $(EQ_PLACED_NETLIST)
 	$(call eqcheck_job,$(EQ_PLACED_NETLIST),$(EQ_PLACED_DIR))
 
+# the ECO's routed netlist against the patched RTL, with the hints of its synthesis
+# The job's third and fourth arguments, where given, replace the RTL and the hints.
+.PHONY: eqcheck-eco1
+eqcheck-eco1: $(ECO1_DIR)/flow/final.odb $(ECO1_SYNTH_DIR)/wms.v
+	$(call eqcheck_job,$(ECO1_DIR)/flow/final.v,$(ECO1_DIR)/eqcheck,$(ECO1_RTL),$(ECO1_SYNTH_DIR)/hints)
+
 define eqcheck_job
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(GATESYN) ref --top wms $(addprefix --lib ,$(SYNTH_LIBS)) -G H_LANES=$(H_LANES) --remove-port scan_out \
-	--findings $(2)/in/ref.found -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
+	--findings $(2)/in/ref.found -o $(2)/in/ref.v $(or $(3),$(RTL_FILES)) > $(2)/ref.log 2>&1 \
 	|| { tail -n 20 $(2)/ref.log; exit 1; }
 	tclsh tools/remove_ports.tcl $(1) $(2)/in/net.v scan_out
-	cp -r $(EQ_HINTS) $(2)/in/hints
+	cp -r $(or $(4),$(EQ_HINTS)) $(2)/in/hints
 	grep -E '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.found || true
 	golden_x=$(EQ_GOLDEN_X); \
 	echo "golden_x: $$golden_x"; \

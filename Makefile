@@ -15,8 +15,15 @@ stamp = $(shell mkdir -p $(STAMP_DIR); \
   [ "$$new" = "$$old" ] || echo "$$new" > $(STAMP_DIR)/$(1); \
   echo $(STAMP_DIR)/$(1))
 
+# release 1.1, a functional ECO on the 1.0 layout; the patch applies to a copy of rtl/ and tb/
+ECO1_DIR ?= build/eco1
+ECO1_PATCH := eco/wms_eco1.patch
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco1.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk

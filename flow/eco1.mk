@@ -1,0 +1,59 @@
+# release 1.1: functional ECO on the routed database of release 1.0
+# The patch is applied to a copy of rtl/ and tb/, the copy is synthesized (tools/tools.mk), and the
+# logic that the new netlist adds is brought into a copy of the 1.0 database by flow/eco1.tcl.
+
+ECO1_FLOW = $(ECO1_DIR)/flow
+ECO1_BASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f)) design.json
+
+.PHONY: eco1-src eco1-plan eco1 eco1-gds
+
+# patched sources, and a design description that names them
+$(ECO1_SRC)/design.json: $(call stamp,eco1_src,$(ECO1_PATCH) $(ECO1_BASE_SOURCES) flow/eco1.mk)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  json.dump(d, sys.stdout, indent=2)' $(ECO1_SRC) > $@.part
+	mv $@.part $@
+
+eco1-src: $(ECO1_SRC)/design.json
+
+# what the new netlist adds, by the names of the 1.0 database
+$(ECO1_DIR)/plan.tcl: $(ECO1_SYNTH_DIR)/wms.v $(SYNTH_DIR)/wms.v $(FLOW_BUILD)/final.odb \
+    $(call stamp,flow_eco1_plan,flow/eco1_plan.py)
+	$(PYTHON) flow/eco1_plan.py --new $(ECO1_SYNTH_DIR)/wms.v --old $(SYNTH_DIR)/wms.v \
+	  --base $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def $(addprefix --lib ,$(EQ_LIBS)) \
+	  --plan $@.part --report $(ECO1_DIR)/plan.rpt
+	mv $@.part $@
+
+eco1-plan: $(ECO1_DIR)/plan.tcl
+
+# the layout change, from the 1.0 database; no placement, clock tree or full routing runs
+$(ECO1_FLOW)/final.odb: $(ECO1_DIR)/plan.tcl $(FLOW_BUILD)/final.odb \
+    $(call stamp,flow_eco1_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco1.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+	@test -n "$(PNR)" || { echo "PNR is not defined (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(ECO1_FLOW)/logs
+	@echo "flow: eco1"
+	@start=$$(date +%s); \
+	if ECO_BASE=$(abspath $(FLOW_BUILD)) ECO_RESULTS=$(abspath $(ECO1_FLOW)) ECO_PLAN=$(abspath $<) \
+	    FLOW_RESULTS=$(abspath $(ECO1_FLOW)) FLOW_THREADS=$(ROUTE_THREADS) \
+	    $(PNR) $(FLOW_DIR)/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1; then \
+	  echo "eco1 $$(( $$(date +%s) - start )) s" > $(ECO1_FLOW)/logs/times.txt; \
+	else \
+	  tail -n 30 $(ECO1_FLOW)/logs/eco1.log; echo "flow: eco1 failed, see $(ECO1_FLOW)/logs/eco1.log"; exit 1; \
+	fi
+	@grep '^eco1: .* cells added' $(ECO1_FLOW)/logs/eco1.log
+	cp $(FLOW_BUILD)/scan_chains.txt $(ECO1_FLOW)/scan_chains.txt
+
+eco1: $(ECO1_FLOW)/final.odb
+
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb $(call stamp,flow_eco1_gds,$(FLOW_DIR)/merge_gds.py)
+	$(KLAYOUT) -zz -rd def_file=$(ECO1_FLOW)/final.def -rd gds_file=$@ -rd top_name=wms \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	  -rd allow_empty=fakeram_256x64 -r $(FLOW_DIR)/merge_gds.py > $(ECO1_FLOW)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO1_FLOW)/logs/gds.log; exit 1; }
+	@tail -n 1 $(ECO1_FLOW)/logs/gds.log
+
+eco1-gds: $(ECO1_FLOW)/final.gds

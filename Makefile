@@ -29,7 +29,7 @@ include scripts/power.mk
 include scripts/handoff.mk
 
 .PHONY: all test model-test tables-check measure measure-self-test bench-signoff mutants-signoff \
-        early ci ci-layout clean
+        early ci ci-layout ci-eco1 clean
 
 all: place
 
@@ -71,8 +71,11 @@ ci-layout:
 	$(MAKE) equiv-placed
 	$(MAKE) early
 
-ci: test mutants-signoff ci-layout
-	@echo "ci: 12 passed, 0 failed"
+# release 1.1's bench on its patched sources, and the same bench failing on release 1.0's
+ci-eco1: eco1-bench-signoff eco1_bench_base
+
+ci: test mutants-signoff ci-layout ci-eco1
+	@echo "ci: 14 passed, 0 failed"
 
 # the final layout held to the floorplan and scan targets
 .PHONY: check_layout_final own-checks signoff

@@ -57,3 +57,27 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb $(call stamp,flow_eco1_gds,$(FLOW
 	@tail -n 1 $(ECO1_FLOW)/logs/gds.log
 
 eco1-gds: $(ECO1_FLOW)/final.gds
+
+# release 1.1's testbench
+# On release 1.0's sources its reset run must fail, at the one-cycle reset with the engine idle and at
+# the overlapping resets.
+ECO1_BENCH_BASE = $(ECO1_DIR)/bench_base
+ECO1_BENCH_MODELS = tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: eco1-bench-signoff eco1_bench_base
+
+eco1-bench-signoff: $(ECO1_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-bench
+
+eco1_bench_base: $(ECO1_SRC)/design.json
+	@mkdir -p $(ECO1_BENCH_BASE)
+	-$(call check_sim,$(RTL_FILES) $(ECO1_BENCH_MODELS) $(ECO1_SRC)/tb/wms_tb.sv,wms_tb) +test=reset +period_ns=0.943 \
+	  > $(ECO1_BENCH_BASE)/reset.log 2>&1
+	@grep -E '^(ERROR|BENCH)' $(ECO1_BENCH_BASE)/reset.log | head -n 20
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_BASE)/reset.log | tail -n 1 | cut -c1-10)" = "BENCH FAIL" \
+	  || { echo "eco1_bench_base: the reset run did not fail on release 1.0"; exit 1; }
+	@grep -q 'JOBS_DONE reads 2, expected 0' $(ECO1_BENCH_BASE)/reset.log \
+	  || { echo "eco1_bench_base: the one-cycle idle reset did not fail on release 1.0"; exit 1; }
+	@grep -q 'overlapping resets, offset [0-9]*: the job scored 1 candidates' $(ECO1_BENCH_BASE)/reset.log \
+	  || { echo "eco1_bench_base: the overlapping resets did not fail on release 1.0"; exit 1; }
+	@echo "eco1_bench_base: the reset run of release 1.1's bench failed on release 1.0, as it must"

@@ -6,7 +6,9 @@ limits and mode changes, and for the budgets. Each finding below is a case that 
 first written. The table gives its severity, the fix now in the design, or the reason for none, and the test
 or run that covers it. Findings DR1 to DR9 came from the first reading and R1 to R5 from a second reading of
 the plan. R6 came from synthesis's warnings on the controller, R7 from the controller's unit test and R8
-from a probe of the testbench, all after the RTL freeze. No target was relaxed to fix a finding.
+from a probe of the testbench, all after the RTL freeze. R9 and R10 came from the review of the plan for
+release 1.1, the functional ECO on the layout of release 1.0 that fixes R8. No target was relaxed to fix a
+finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -161,7 +163,28 @@ built or run, the row says "not run yet".
        cycle and the branch enables turn on at that same edge, so the gated flip-flops see no edge while
        the reset is high. JOBS_DONE keeps its count and the next job hangs.
      - medium
-     - None in the design after the RTL freeze. The interface document requires each reset to be held low
-       for at least two cycles of its clock, and the integration notes pass the rule on.
-     - Bench run ``reset`` (two-cycle core and APB resets with the engine idle); the one-cycle case fails
-       on a scratch copy of the bench.
+     - Release 1.1: each root clock gate's enable also takes the synchronized core reset, so the edge that
+       ends a one-cycle reset reaches every gated flip-flop. Release 1.0 required each reset to be held low
+       for at least two cycles of its clock.
+     - Bench run ``reset`` with one-cycle resets of each domain. The same bench on the RTL of release 1.0
+       fails and is kept as ``make eco1_bench_base``.
+   * - R9
+     - ``rst_n`` is held low until the APB side starts its configuration transfer. ``presetn`` falls while
+       ``rst_n`` is still low, and the APB reset acts between the end of the core reset and the core's
+       acknowledge. It clears the transfer word to zero while the core's synchronizer still holds the
+       request, so the core takes ``STEPS`` 0 and ``INIT_STEP`` 0, which SEARCH never held, and a job
+       waiting at the port runs with them.
+     - medium
+     - Release 1.1: the transfer word resets to the registers' reset values, so after overlapping resets
+       the core takes those values and a waiting job runs with what SEARCH holds.
+     - Bench run ``reset`` (overlapping resets).
+   * - R10
+     - A SEARCH write is in transfer when a one-cycle core reset arrives. The core's configuration-needed
+       level is then high for about three ``clk`` cycles, less than a ``pclk`` period, so depending on the
+       phase the write completes with OKAY, where the interface document stated ``pslverr``. At the
+       two-cycle minimum of release 1.0 this already happens in about one phase of four.
+     - low
+     - None in the logic. The interface document, section Resets, states both outcomes and what SEARCH
+       holds after each, and in both the core runs with the value that SEARCH holds once ``job_ready``
+       rises.
+     - Bench run ``reset``, sweeping the reset's phase against the write's transfer.

@@ -86,12 +86,16 @@ hold on its inputs with fewer delay cells.
 Resets
 ------
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and may be asserted and
-released at any time, because each passes a two-stage synchronizer in its own domain. A reset acts two
-clock cycles after the pin falls and ends two cycles after it rises. The encoder core must hold each reset
-low for at least two cycles of that domain's clock (1.9 ns for ``rst_n``, 10 ns for ``presetn``): with the
-engine idle, a core reset of one cycle ends before the gated flip-flops see a clock edge. Every flip-flop
-has a synchronous reset, so the clock of a domain must run while its reset is low.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and may be asserted
+and released at any time, because each passes a two-stage synchronizer in its own domain. A reset acts two
+clock cycles after the pin falls and ends two cycles after it rises. A pulse that an edge of the domain's
+clock samples low resets the whole domain, and one that no edge samples does nothing. For release 1.1 the
+encoder core must hold ``rst_n`` low for at least 1.00 ns and ``presetn`` for at least 5.05 ns, one
+functional period of the domain's clock plus the setup and hold time of the synchronizer's first flip-flop
+at SS, so that the pulse is sure to be sampled. Release 1.0 needed each reset held low for at least two
+cycles of its clock (1.9 ns for ``rst_n``, 10 ns for ``presetn``), because with the engine idle a core
+reset of one cycle ended before its gated flip-flops saw a clock edge. Every flip-flop has a synchronous
+reset, so the clock of a domain must run while its reset is low.
 
 A domain may be reset alone, with the outcome given in the Thamesbank-WMS interface document, section
 Resets. After a core reset ``job_ready`` stays low until the APB domain has transferred the configuration,

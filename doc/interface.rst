@@ -183,10 +183,9 @@ for the transfer. A SEARCH write completes only after the core has taken the new
 header is accepted after ``pready`` uses it.
 
 An access to an unmapped address, with bits 1:0 not zero, or a write to a read-only register completes with
-``pslverr``. An access that needs the core while the core is in reset, or before the core has confirmed its
-configuration after a reset, completes with ``pslverr``. Such a SEARCH write changes nothing. A SEARCH
-write whose transfer had already started when the core was reset also completes with ``pslverr``, but its
-value is kept and reaches the core after the reset.
+``pslverr``. An access that needs the core completes with ``pslverr`` when the APB domain finds the core in
+reset, or not yet confirmed in its configuration after a reset. Such a SEARCH write changes nothing. The
+outcomes of a SEARCH write that meets a core reset are given under Resets.
 
 Resets
 ------
@@ -195,18 +194,45 @@ Resets
 its own domain, so a reset acts two clock cycles after the pin falls and ends two cycles after it rises. In
 ``test_mode`` the pins act directly.
 
+A reset pulse that any rising ``clk`` edge samples low resets the whole core domain, and one that no edge
+samples does nothing. A pulse is sure to be sampled when it lasts one period plus the setup and hold time of
+the synchronizer's first flip-flop at SS (0.05 ns together), and ``presetn`` follows the same rule with
+``pclk``. A shorter pulse has one of the two outcomes, depending on its phase against the clock.
+
+=========== ======= ============ ================================
+Reset       Clock   Period       Low pulse sure to be sampled
+=========== ======= ============ ================================
+``rst_n``   clk     0.943 ns     1.00 ns or longer
+``presetn`` pclk    5.0 ns       5.05 ns or longer
+=========== ======= ============ ================================
+
+Release 1.0 required ``rst_n`` to be held low for at least two ``clk`` cycles and ``presetn`` for at least
+two ``pclk`` cycles.
+
 A core reset discards every job, tile, source block and result held, clears STATUS and JOBS_DONE, and
 raises a configuration-needed level that the APB domain answers by transferring the whole register set.
 The SEARCH register keeps its value. ``job_ready``, ``fill_ready`` and ``src_ready`` are low during reset
 and rise only when the logic behind them runs. ``job_ready`` also waits for the configuration transfer.
-A beat offered in the first cycle after reset ends is not lost: it waits for ready. ``rst_n`` must be held
-low for at least two ``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles. With the engine idle, a
-core reset that only one ``clk`` edge samples low does not reach the gated flip-flops, which keep their
-state (JOBS_DONE keeps its count).
+A beat offered in the first cycle after reset ends is not lost: it waits for ready. All of this holds for a
+core reset that a single ``clk`` edge samples, with the engine idle or busy. In release 1.0 such a reset
+with the engine idle did not reach the gated flip-flops, which kept their state (JOBS_DONE kept its count).
 
 An APB reset returns SEARCH to its reset value and transfers it to the core. An access in progress is
 dropped, and ``pready`` is low during reset. The core keeps running, so ``job_ready`` is not held for this
 transfer, and jobs whose header is accepted before it lands use the old values.
+
+The two resets may overlap. When an APB reset acts between the end of a core reset and the core's
+acknowledge of the configuration transfer that answers it, the core takes the registers' reset values
+(``STEPS`` 4, ``INIT_STEP`` 64), and a job waiting at the port runs with what SEARCH holds.
+
+A SEARCH write in progress when a core reset acts completes with OKAY or with ``pslverr``, depending on
+where the reset falls against the write's transfer, because a core reset shorter than a ``pclk`` period can
+pass unseen by the APB domain. With OKAY the core took the value and SEARCH holds it. With ``pslverr``
+SEARCH holds the new value if the write's transfer had already started, and the old value otherwise, so
+software reads SEARCH back to know which. In every case, once ``job_ready`` rises after the reset, the core
+runs with exactly the value that SEARCH then holds. The core holds its configuration-needed level from its
+reset until a transfer of the register set (or the held request) lands, and ``job_ready`` waits for that
+level to fall.
 
 Ordering
 --------

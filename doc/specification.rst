@@ -10,7 +10,9 @@ block, and returns the best valid model with its distortion.
 
 The design is one flat level, top module ``wms``, in ASAP7 with 18 ``fakeram_256x64`` macros, at 1.06 GHz.
 The ports, beat layouts, registers and ordering rules are given in the Thamesbank-WMS interface document,
-and the hand-off views and their use in the Thamesbank-WMS integration notes.
+and the hand-off views and their use in the Thamesbank-WMS integration notes. This document describes
+release 1.1, which is release 1.0 with two changes in its resets, made as a functional ECO on the layout
+of release 1.0 (section Clocks and resets).
 
 Data flow
 ---------
@@ -178,7 +180,14 @@ The configuration registers are in the ``pclk`` domain and reach the core by a f
 acknowledge handshake with held data. The core holds a configuration-needed level from its reset until a
 configuration transfer lands. The APB side synchronizes that level and answers it with a transfer of the
 whole register set, so a core reset of any length is always followed by a transfer. After an APB reset the
-APB side transfers its reset values on its own. A SEARCH write completes only when the core has taken it.
+APB side transfers its reset values on its own. A SEARCH write completes only when the core has taken it,
+and the outcome of one that meets a core reset is given in the interface document, section Resets.
+
+An APB reset sets the held transfer word to the registers' reset values (``STEPS`` 4, ``INIT_STEP`` 64).
+When the two resets overlap, the core's synchronizer can still hold a request that the APB side raised
+before its own reset, and the core then takes the word as the reset left it. The word therefore matches
+the register set after the reset, and a job that waits at the port runs with what SEARCH holds. In release
+1.0 the word reset to zero, and the core could take ``STEPS`` 0 and ``INIT_STEP`` 0 in this case.
 
 The core clock has three branches below root clock gates (``wms_icg`` on ``ICGx1_ASAP7_75t_R``) that stand
 next to the clock pin:
@@ -193,19 +202,46 @@ memory     reference buffer and source buffer with their macros and load paths
 
 The branch enables are flip-flops of the ungated part, which also holds the reset synchronizers, the APB
 transfer's core side, and the valid, data and ready flip-flops at the input pins. An enable is on while its
-units report work, while a port's valid is high, and during reset, so that synchronous resets reach gated
-flip-flops. ``test_mode`` forces every gate open. A port raises ready only when every branch behind it has
-been running for a cycle, so a beat that wakes the engine from idle is taken two cycles after its valid
-rises. Once the last result has been taken, with every valid low and no job, tile or source load partly
-sent, every branch enable is low by the fourth rising edge of ``clk``, and no macro is enabled.
-
-Each reset must be held low for at least two cycles of its clock. The enables turn on at the first edge
-that samples the synchronized reset, so with the engine idle a core reset of one cycle ends before the
-gated flip-flops see an edge, and they keep their state.
+units report work or a port's valid is high, and it follows the synchronized core reset ``rst`` one cycle
+late. Each root gate's enable is its branch enable, ``rst`` and ``test_mode`` combined by OR, so
+``test_mode`` forces every gate open. A port raises ready only when every branch behind it has been running
+for a cycle, so a beat that wakes the engine from idle is taken two cycles after its valid rises. Once the
+last result has been taken, with every valid low and no job, tile or source load partly sent, every branch
+enable is low by the fourth rising edge of ``clk``, and no macro is enabled.
 
 Fine-grained clock gates are inferred by synthesis below the root gates, except on the registers that drive
 macro inputs. The test enable of every clock gate is ``scan_en``, so that every chain shifts whatever its
 functional enables hold.
+
+A reset pulse that any rising edge of its domain's clock samples low resets the whole domain, and one that
+no edge samples does nothing. A pulse is sure to be sampled when it lasts one period of that clock plus the
+setup and hold time of the synchronizer's first flip-flop at SS. The resulting widths are given in the
+interface document, section Resets. Release 1.0 required each reset to be held low for at least two cycles
+of its clock.
+
+The rule holds for the gated flip-flops because ``rst`` enters the root gates' enables directly. A core
+reset pulse that one ``clk`` edge samples low keeps ``rst`` high for exactly one cycle. The branch enables
+take ``rst`` at the edge that ends that cycle, so on their own they open the gates only from the next edge,
+when the reset is over. In release 1.0 the gates took only the branch enables, and with the engine idle a
+one-cycle core reset ended before the gated flip-flops saw an edge, so they kept their state. A root gate's
+latch is open while ``clk`` is low, so with ``rst`` in its enable the gate passes the edge that ends the
+reset, and every flip-flop of the branch samples its synchronous reset at that edge. The inferred gates
+below need no change, because the enable of each one includes the synchronous reset of the flip-flops that
+it clocks, and that reset is high at the same edge. The registers that drive macro inputs have no inferred
+gate and take the root gate's edge directly.
+
+This is the smallest change that reaches every gated flip-flop. It adds one term to each of the three
+enables and no flip-flop, and it leaves the reset latency, the branch enables and the scan chains as they
+were. Stretching the synchronized reset to two cycles would add a flip-flop to the ungated part, and an
+enable taken from the synchronizer's first stage would carry a level that can still be metastable. The
+change is made as a functional ECO on the routed database of release 1.0, together with the reset value
+of the transfer word above, and the RTL of release 1.0 stays as it is.
+
+The new path runs from the second flip-flop of the core reset synchronizer through the ``test_mode``
+selection to the enable pin of each root gate. It is launched at a rising edge of ``clk`` and must reach
+the gate's latch before the next rising edge, a full-cycle path like that of the branch enables. Outside
+reset ``rst`` is low, so the gates' enables, and with them the branches' activity and the idle power, are
+those of release 1.0.
 
 Scan
 ----
@@ -284,10 +320,13 @@ random_b    Random jobs of the other block shapes, and distortions above 2^26
 malformed   Malformed jobs, and framing errors on the fill and source ports
 ordering    Fills and source loads ahead of and behind their jobs, and results held back
 rejected    Rejected candidates and levels, jobs with no valid model, and a sweep of the divisor table
-reset       Resets of each domain alone, in mid-traffic and with an access in the first cycle after, a
-            core reset of one cycle in test mode with the engine idle, and in functional mode the
-            shortest allowed reset of each domain (two cycles), the core one with the engine idle
-            and a tile held
+reset       Resets of each domain alone, in mid-traffic and with an access in the first cycle after
+            each, a core reset of one cycle in test mode with the engine idle, two-cycle resets of
+            each domain, the core one with the engine idle and a tile held, and one-cycle resets of
+            each domain: the core one with the engine idle after jobs have run (JOBS_DONE and STATUS
+            cleared, the next job completes), in mid-traffic and while only a tile fill runs.
+            Overlapping core and APB resets, and a SEARCH write in transfer at a one-cycle core
+            reset over a sweep of the reset's phase
 apb         Register accesses and errors, and SEARCH writes against running and held jobs
 workload    Back-to-back 64x64 jobs, for the sub-block period and the activity for power
 edges       Outcomes of single levels at the ends of the controller's look-ahead table

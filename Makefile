@@ -20,6 +20,7 @@ ECO1_DIR ?= build/eco1
 ECO1_PATCH := eco/wms_eco1.patch
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+HANDOFF_NAME ?= handoff-1.0
 
 include tools/tools.mk
 include flow/flow.mk
@@ -27,6 +28,7 @@ include flow/eco1.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/eco1.mk
 
 .PHONY: all test model-test tables-check measure measure-self-test bench-signoff mutants-signoff \
         early ci ci-layout ci-eco1 clean
@@ -92,13 +94,20 @@ own-checks: $(FLOW_BUILD)/final.gds
 	$(MAKE) idle-power POWER_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
-# every result from the sources to GDS, the whole sign-off with its figures in runs/signoff.csv, and the
-# project's own scripts
-signoff: $(FLOW_BUILD)/final.gds
+# every result from the sources to GDS, release 1.0's layout and release 1.1's ECO on it, both sign-off
+# runs side by side, and the project's own scripts on the ECO layout, which is the one shipped
+# Only the ECO's run records its figures in runs/signoff.csv, because both runs would write the file;
+# release 1.0's run compares its own rows there.
+signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) power-sources-check || status=1; \
-	$(SIGNOFF) run signoff/wms.toml --record --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF) run signoff/wms.toml --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/wms_eco1.toml --record --out $(SIGNOFF_OUT)/eco1 > $(SIGNOFF_OUT)/eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 2 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/eco1.log; \
+	$(MAKE) own-checks-eco1 || status=1; \
 	exit $$status
 
 clean:

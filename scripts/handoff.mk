@@ -38,9 +38,13 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/wms.$(corner)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/wms.gds $(HANDOFF_DIR)/wms.lef $(HANDOFF_DIR)/wms.v $(HANDOFF_SPEFS) \
   $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/wms.pin_order.csv
 
-.PHONY: handoff handoff-check handoff-check-bad handoff_clean
+# The targets take their names from HANDOFF_NAME, so that the top level can give the plain names to the
+# shipped release and keep these for release 1.0.
+HANDOFF_NAME ?= handoff
 
-handoff: $(HANDOFF_VIEWS)
+.PHONY: $(HANDOFF_NAME) $(HANDOFF_NAME)-check $(HANDOFF_NAME)-check-bad handoff_clean
+
+$(HANDOFF_NAME): $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
 # layout and netlist, as the flow wrote them
@@ -152,7 +156,7 @@ HANDOFF_TIMINGS := $(foreach view,flat source model,$(foreach mode,$(HANDOFF_MOD
   $(foreach corner,$(HANDOFF_CORNERS),$(view).$(mode).$(corner))))
 HANDOFF_RESULTS := gds.txt abstract.txt views.txt netlist.txt $(HANDOFF_TIMINGS)
 
-handoff-check: $(addprefix $(HANDOFF_READBACK)/,$(HANDOFF_RESULTS)) scripts/handoff/readback_report.tcl
+$(HANDOFF_NAME)-check: $(addprefix $(HANDOFF_READBACK)/,$(HANDOFF_RESULTS)) scripts/handoff/readback_report.tcl
 	$(call handoff_run,readback_report,$(PNR),readback_report.tcl, \
 	  HANDOFF_READBACK=$(HANDOFF_READBACK) HANDOFF_REPORT=$(HANDOFF_DIR)/readback.txt)
 
@@ -166,7 +170,7 @@ $(HANDOFF_BAD)/%: $(HANDOFF_READBACK)/%
 	@mkdir -p $(HANDOFF_BAD)
 	cp $< $@
 
-handoff-check-bad: $(HANDOFF_BAD)/pin_dropped.lef $(addprefix $(HANDOFF_BAD)/,$(HANDOFF_RESULTS))
+$(HANDOFF_NAME)-check-bad: $(HANDOFF_BAD)/pin_dropped.lef $(addprefix $(HANDOFF_BAD)/,$(HANDOFF_RESULTS))
 	@if HANDOFF_LEF=$(HANDOFF_BAD)/pin_dropped.lef HANDOFF_DB=$(HANDOFF_DB) flock $(HANDOFF_WORK)/logs/lock \
 	    $(PNR) scripts/handoff/check_abstract.tcl > $(HANDOFF_BAD)/abstract.log 2>&1; then \
 	  tail -n 5 $(HANDOFF_BAD)/abstract.log; echo "the abstract's check passed a LEF without job_valid"; exit 1; \

@@ -58,6 +58,20 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb $(call stamp,flow_eco1_gds,$(FLOW
 
 eco1-gds: $(ECO1_FLOW)/final.gds
 
+# Without the buffers on far nets the new gates break the slew limit, and the stage must stop on it.
+ECO1_BAD = $(ECO1_DIR)/bad
+
+.PHONY: eco1_bad
+eco1_bad: $(ECO1_DIR)/plan.tcl $(FLOW_BUILD)/final.odb
+	@mkdir -p $(ECO1_BAD)
+	@if ECO_BASE=$(abspath $(FLOW_BUILD)) ECO_RESULTS=$(abspath $(ECO1_BAD)) ECO_PLAN=$(abspath $<) \
+	    ECO_FAR_DISTANCE=1000000000 FLOW_RESULTS=$(abspath $(ECO1_BAD)) FLOW_THREADS=$(FLOW_THREADS) \
+	    $(PNR) $(FLOW_DIR)/eco1.tcl > $(ECO1_BAD)/eco1.log 2>&1; then \
+	  echo "eco1_bad: the ECO stage passed new gates that break the slew limit"; exit 1; \
+	fi
+	@grep -m1 'the ECO adds max_slew violations' $(ECO1_BAD)/eco1.log
+	@echo "eco1_bad: the ECO stage stopped on the slew limit, as it must"
+
 # release 1.1's testbench
 # On release 1.0's sources its reset run must fail, at the one-cycle reset with the engine idle and at
 # the overlapping resets.

@@ -342,7 +342,7 @@ foreach inst [lreverse $new_insts] {
 # carries it, so that no driver of the 1.0 layout gets a long new wire.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set buffer_count 0
-set far_distance 15000
+set far_distance [expr {[info exists ::env(ECO_FAR_DISTANCE)] ? $::env(ECO_FAR_DISTANCE) : 15000}]
 set borrowed {}
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {

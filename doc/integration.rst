@@ -5,16 +5,22 @@ Thamesbank-WMS is delivered as one flat hard block, top module ``wms``, in ASAP7
 ``fakeram_256x64`` macros, and each encoder core holds one instance. The ports, beat layouts, registers
 and ordering rules are those of the Thamesbank-WMS interface document. These notes give the views handed
 over with the block, the figures measured on the final layout, and what the encoder core must supply
-around it. Each figure names the run that measured it; the runs are recorded in ``runs/``. The release
-run, release-1.0, rebuilt the block from a clean clone of the release commit (f08e441, tag ``v1.0``)
-and gave the same figures as the earlier runs on the layout of commit 1cf85b4 (signoff-3, own-checks-2,
-handoff-1), whose RTL, constraints and flow the release commit keeps.
+around it. Each figure names the run that measured it; the runs are recorded in ``runs/``.
+
+The block is delivered as release 1.1, a functional ECO on the routed database of release 1.0 that
+changes only the resets (section Resets). The ECO adds 17 cells, removes 15, moves none and leaves the
+pins, the outline, the placement and the clock tree as they were, so the figures of release 1.0 that
+depend on them hold for release 1.1 too. The run release-1.1 rebuilt both releases from a clean clone of
+commit 53b152f and measured release 1.1 again. The run release-1.0 rebuilt release 1.0 from a clean clone
+of its commit (f08e441, tag ``v1.0``) and gave the same figures as the earlier runs on the layout of
+commit 1cf85b4 (signoff-3, own-checks-2, handoff-1), whose RTL, constraints and flow both releases keep.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final database, and ``make
-handoff-check`` reads them back. None of them is committed.
+``make handoff`` writes the views of release 1.1 into ``build/eco1/handoff/`` from the ECO's database, and
+``make handoff-check`` reads them back and checks that the pin order equals that of release 1.0, which
+``make handoff-1.0`` writes into ``build/handoff/``. None of them is committed.
 
 =========================== ================================================================================
 File                        Content
@@ -48,7 +54,7 @@ model instance as it derates its own cells. Two limits of the models:
 - Exceptions that end at internal registers (the clock-domain crossings) are left out of the model.
 
 In the read-back of the final layout the block timed from its models matched the flat, extracted timing
-of every other port group within 1.2 ps at both corners (runs handoff-1 and release-1.0).
+of every other port group within 1.2 ps at both corners (runs handoff-1, release-1.0 and release-1.1).
 
 The kit has no layout for ``fakeram_256x64``, so the macro cells in the GDS hold no shapes and the kit's
 LEF stands for them. The macro has a typical-only Liberty view, which the constraints derate by 10%.
@@ -73,10 +79,10 @@ the block's insertion delay below.
 ========================================== ================= ================= ===========
 Clock figure, final layout                 SS                FF                Run
 ========================================== ================= ================= ===========
-``clk`` insertion delay, pin to registers  295 to 341 ps     171 to 202 ps     release-1.0
-``pclk`` insertion delay                   131 to 134 ps     74 to 77 ps       release-1.0
-Port registers from their clock's mean     15.1 ps at most                     release-1.0
-Macro clock pins from their channel        34.5 ps at most                     release-1.0
+``clk`` insertion delay, pin to registers  295 to 341 ps     171 to 202 ps     release-1.1
+``pclk`` insertion delay                   131 to 134 ps     74 to 77 ps       release-1.1
+Port registers from their clock's mean     15.1 ps at most                     release-1.1
+Macro clock pins from their channel        34.5 ps at most                     release-1.1
 registers
 ========================================== ================= ================= ===========
 
@@ -170,8 +176,8 @@ assumption. The figures are estimates.
 =================== ============== ========== ============= ==========================================
 Rail                Worst drop     Limit      Run           Where
 =================== ============== ========== ============= ==========================================
-VDD                 1.31%, 8.2 mV  3%         release-1.0   a clock buffer at (70.7, 152.0) um
-VSS                 1.92%, 12.1 mV 3%         release-1.0   a clock buffer at (107.8, 40.5) um
+VDD                 1.31%, 8.2 mV  3%         release-1.1   a clock buffer at (70.7, 152.0) um
+VSS                 1.92%, 12.1 mV 3%         release-1.1   a clock buffer at (107.8, 40.5) um
 =================== ============== ========== ============= ==========================================
 
 The drop is worst along the south edge, under the eight bank macros, whose nearest VSS pads stand 40 um
@@ -193,13 +199,13 @@ its valid rises. The block has not been simulated with a stopped clock.
 ========================================================= ================= ===========
 Power, SS, workload of the testbench                      Value             Run
 ========================================================= ================= ===========
-Whole block, busy window, macros included (estimate)      94.8 mW           release-1.0
-Standard cells, busy window                               14.25 mW          release-1.0
-Standard cells, idle window                               0.83 mW           release-1.0
-Idle-power ratio, standard cells                          5.82%             release-1.0
-Macros' Liberty view, busy window (estimate)              53.63 mW          release-1.0
-Macros' Liberty view, idle window (estimate)              2.32 mW           release-1.0
-Idle-power ratio, cells and macros' Liberty (estimate)    4.64%             release-1.0
+Whole block, busy window, macros included (estimate)      94.8 mW           release-1.1
+Standard cells, busy window                               14.25 mW          release-1.1
+Standard cells, idle window                               0.83 mW           release-1.1
+Idle-power ratio, standard cells                          5.82%             release-1.1
+Macros' Liberty view, busy window (estimate)              53.63 mW          release-1.1
+Macros' Liberty view, idle window (estimate)              2.32 mW           release-1.1
+Idle-power ratio, cells and macros' Liberty (estimate)    4.64%             release-1.1
 ========================================================= ================= ===========
 
 The whole-block figure is the sign-off power of the busy window, which adds the specification's 1.5 mW
@@ -234,13 +240,13 @@ Figures handed over
 ============================================= ====================================================== ============
 Figure                                        Value                                                  Run
 ============================================= ====================================================== ============
-Bank latency, address issue to the filter's   5 cycles for every bank of both halves, without        release-1.0
+Bank latency, address issue to the filter's   5 cycles for every bank of both halves, without        release-1.1
 input register                                contention
-Candidate loop, last distortion to the next   16 cycles at most, for every block size and with       release-1.0
+Candidate loop, last distortion to the next   16 cycles at most, for every block size and with       release-1.1
 level's first bank address                    rejected candidates
-Cycles per 8x8 sub-block, back-to-back jobs   125.45 (8x8), 121.36 (16x16), 120.34 (32x32),          release-1.0
+Cycles per 8x8 sub-block, back-to-back jobs   125.45 (8x8), 121.36 (16x16), 120.34 (32x32),          release-1.1
                                               120.09 (64x64)
-Idle-power ratio, standard cells              5.82%                                                  release-1.0
+Idle-power ratio, standard cells              5.82%                                                  release-1.1
 ============================================= ====================================================== ============
 
 The bank latency, the candidate loop and the cycles per sub-block are measured in RTL simulation by the

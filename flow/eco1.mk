@@ -61,7 +61,7 @@ eco1-gds: $(ECO1_FLOW)/final.gds
 # Without the buffers on far nets the new gates break the slew limit, and the stage must stop on it.
 ECO1_BAD = $(ECO1_DIR)/bad
 
-.PHONY: eco1_bad
+.PHONY: eco1_bad eco1_image
 eco1_bad: $(ECO1_DIR)/plan.tcl $(FLOW_BUILD)/final.odb
 	@mkdir -p $(ECO1_BAD)
 	@if ECO_BASE=$(abspath $(FLOW_BUILD)) ECO_RESULTS=$(abspath $(ECO1_BAD)) ECO_PLAN=$(abspath $<) \
@@ -95,3 +95,9 @@ eco1_bench_base: $(ECO1_SRC)/design.json
 	@grep -q 'overlapping resets, offset [0-9]*: the job scored 1 candidates' $(ECO1_BENCH_BASE)/reset.log \
 	  || { echo "eco1_bench_base: the overlapping resets did not fail on release 1.0"; exit 1; }
 	@echo "eco1_bench_base: the reset run of release 1.1's bench failed on release 1.0, as it must"
+
+# close view of the root clock gates with the ECO's cells (green) and buffer (yellow), for the README
+eco1_image: $(ECO1_FLOW)/final.odb $(FLOW_DIR)/eco1_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO1_FLOW)/final.def IMAGE_FILE=$(ECO1_FLOW)/eco1_gates.png \
+	  IMAGE_RESOLUTION=0.025 IMAGE_AREA="168 0 192 12" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit -no_splash -threads 2 $(FLOW_DIR)/eco1_image.tcl

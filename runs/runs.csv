@@ -22,3 +22,10 @@ rel0,2026-12-21,aa3bc68,sign-off,1,,43308,,,,,,pre-release make signoff on a cle
 release-1.0,2026-12-21,f08e441,release,1,60955,43308,17.0,0,8.9,0,0,clean clone: make signoff PASS 28 and every own script; handoff read-back PASS; --release SIGNOFF PASS 29; signed off,release-1.0
 ctrl-unit-2,2026-12-21,eee3bbc,rtl simulation,1,,,,,,,,clean clone built by CI: loop 16 on 867 boundaries at one lane; 21 on 1 of 965 at 4/2 lanes (listed miss),ctrl-unit-1
 ci-eee3bbc,2026-12-21,eee3bbc,ci,1,,,,,,,,clean clone with an empty HOME: ci 12 passed 0 failed in 489 s,release-1.0
+eco1-layout-1,2026-12-21,5a61914,eco,1,,43308,,,,,0,ECO cells at the centre of their neighbours: enable setup 124.8/73.8/73.7 ps (fit/mem/search); not kept,eco1-1
+eco1-layout-2,2026-12-21,5a61914,eco,1,,43308,,,,,0,ECO cells next to their gates: 3 slew violations on borrowed nets; not kept,eco1-1
+eco1-layout-3,2026-12-21,5a61914,eco,1,,43308,7.1,,10.2,,0,kept: 10 cells and 7 buffers added; 15 removed; enable setup 143.8/107.2/108.7 ps; flow timing,eco1-1
+eco1-try1,2026-12-21,5a61914,sign-off,1,53752,43308,17.0,0,8.9,0,0,--only logic timing layout decks on wms_eco1: 22 passed; frozen 17 added 15 removed 55 rerouted,eco1-1
+eco1-function,2026-12-21,d7173f4,sign-off,1,,,,,,,,--only design bench coverage mutants on a copy of the patched sources: passed; mutants 28/30 and 15/20,eco1-1
+ci-53b152f,2026-12-21,53b152f,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 501 s,release-1.1
+release-1.1,2026-12-21,53b152f,release,1,60957,43308,17.0,0,8.9,0,0,clean clone: make signoff rc 0 in 5898 s; SIGNOFF PASS wms 29 and wms_eco1 29 side by side; own-checks-eco1 PASS 7; handoff read-back PASS and pin order equal to 1.0; failing cases fail,release-1.1

@@ -119,6 +119,14 @@ eqcheck-placed:
 eqcheck-eco1: $(ECO1_DIR)/flow/final.odb $(ECO1_SYNTH_DIR)/wms.v
 	$(call eqcheck_job,$(ECO1_DIR)/flow/final.v,$(ECO1_DIR)/eqcheck,$(ECO1_RTL),$(ECO1_SYNTH_DIR)/hints)
 
+# Release 1.0's routed netlist against the patched RTL must be found different, not left undecided.
+.PHONY: eqcheck-eco1-base
+eqcheck-eco1-base: $(ECO1_SYNTH_DIR)/wms.v
+	-$(call eqcheck_job,$(FLOW_BUILD)/final.v,$(ECO1_DIR)/eqcheck_base,$(ECO1_RTL),$(ECO1_SYNTH_DIR)/hints)
+	@grep -m1 'Verdict: NOT-EQUIVALENT' $(ECO1_DIR)/eqcheck_base/eqcheck.out \
+	  || { echo "eqcheck-eco1-base: release 1.0's netlist was not found different from the patched RTL"; exit 1; }
+	@echo "eqcheck-eco1-base: release 1.0's netlist differs from the patched RTL, as it must"
+
 define eqcheck_job
 	rm -rf $(2)
 	mkdir -p $(2)/in

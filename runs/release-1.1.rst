@@ -104,6 +104,16 @@ Own scripts on the ECO layout
   15.1 ps from their clock's mean and macro clock pins up to 34.5 ps from their channel registers, with
   ``clk`` insertion 295.2 to 340.8 ps at SS and 170.5 to 202.3 ps at FF, as in release 1.0.
 
+Equivalence
+-----------
+
+Beside sign-off's equiv and rtl checks, the project's own equivalence job compared the ECO's routed
+netlist with the patched RTL (``make eqcheck-eco1``, on the ECO built in ``/work/main`` at commit f0e23e1,
+whose DEF and netlist are byte for byte those of the release run): ``Verdict: EQUIVALENT (exit 0)``, with
+scan_en held at 0 and x of the reference as free values. The same job on release 1.0's routed netlist gave
+``Verdict: NOT-EQUIVALENT (exit 1)``, first at a macro's clock pin (``make eqcheck-eco1-base``, commit
+11aec13).
+
 Hand-off
 --------
 
@@ -139,4 +149,5 @@ CI
 
 CI ran on a clean clone of commit 53b152f with an empty HOME: ``ci: 14 passed, 0 failed`` in 501 s,
 including sign-off's lock, design and bench on ``wms_eco1`` and the patched bench failing on release 1.0
-(run ci-53b152f).
+(run ci-53b152f). On commit 74d9ea3, which adds the ECO stage's failing case and the records, CI gave
+``ci: 14 passed, 0 failed`` in 649 s (run ci-74d9ea3).

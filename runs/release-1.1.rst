@@ -142,7 +142,15 @@ run on release 1.0's sources (5 errors, then the watchdog).
 Release bars
 ------------
 
-RESULTS_RELEASE
+``signoff run signoff/wms_eco1.toml --release`` then ran in the same clone, with nothing in
+``signoff/pending`` and the figures that the first run had recorded, in 2,950 s:
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wms_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Commit 53b152f is tagged ``v1.1``.
 
 CI
 --

@@ -28,6 +28,6 @@ eco1-layout-3,2026-12-21,5a61914,eco,1,,43308,7.1,,10.2,,0,kept: 10 cells and 7 
 eco1-try1,2026-12-21,5a61914,sign-off,1,53752,43308,17.0,0,8.9,0,0,--only logic timing layout decks on wms_eco1: 22 passed; frozen 17 added 15 removed 55 rerouted,eco1-1
 eco1-function,2026-12-21,d7173f4,sign-off,1,,,,,,,,--only design bench coverage mutants on a copy of the patched sources: passed; mutants 28/30 and 15/20,eco1-1
 ci-53b152f,2026-12-21,53b152f,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 501 s,release-1.1
-release-1.1,2026-12-21,53b152f,release,1,60957,43308,17.0,0,8.9,0,0,clean clone: make signoff rc 0 in 5898 s; SIGNOFF PASS wms 29 and wms_eco1 29 side by side; own-checks-eco1 PASS 7; handoff read-back PASS and pin order equal to 1.0; failing cases fail,release-1.1
+release-1.1,2026-12-21,53b152f,release,1,60957,43308,17.0,0,8.9,0,0,clean clone: make signoff rc 0 in 5898 s; SIGNOFF PASS wms 29 and wms_eco1 29 side by side; own-checks-eco1 PASS 7; handoff read-back PASS and pin order equal to 1.0; failing cases fail; --release on wms_eco1 SIGNOFF PASS 30; signed off,release-1.1
 eqcheck-eco1,2026-12-21,f0e23e1,equivalence,1,,,,,,,,ECO routed netlist against the patched RTL: EQUIVALENT; release 1.0's routed netlist: NOT-EQUIVALENT (11aec13),release-1.1
 ci-74d9ea3,2026-12-21,74d9ea3,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 649 s,release-1.1

@@ -39,20 +39,20 @@ Layout
 Three layouts were built with ``flow/eco1.tcl`` from the plan, each in about a minute, and judged on the
 slack into the changed pins (SS for setup, FF for hold, extracted) and on the limit checks.
 
-======================================= ============= ============= =============
-Figure                                  first         second        third (kept)
-======================================= ============= ============= =============
-New cells placed                        at the centre at the gate,   with their gate
-                                        of their      inner cells   and buffers
-                                        neighbours    centred       at far drivers
-Enable setup, fit / mem / search (ps)   124.8 / 73.8  200.6 / 137.5 143.8 / 107.2
-                                        / 73.7        / 165.3       / 108.7
-Enable hold at FF (ps)                  269-312       262-313       241-283
-Slew violations                         0             3             0
-Logic cells added (with buffers)        10            10            17
-Cells removed                           15            15            15
-Router and wiring faults                0             0             0
-======================================= ============= ============= =============
+The three layouts placed the new cells at the centre of their neighbours (first), next to their gate
+with the inner cells centred (second), and next to their gate with buffers at the far drivers (third,
+kept).
+
+======================================= ================= ================= =================
+Figure                                  first             second            third (kept)
+======================================= ================= ================= =================
+Enable setup, fit / mem / search (ps)   124.8/73.8/73.7   200.6/137.5/165.3 143.8/107.2/108.7
+Enable hold at FF (ps)                  269 to 312        262 to 313        241 to 283
+Slew violations                         0                 3                 0
+Logic cells added (with buffers)        10                10                17
+Cells removed                           15                15                15
+Router and wiring faults                0                 0                 0
+======================================= ================= ================= =================
 
 In release 1.0 the same enables had 319.5, 208.7 and 278.6 ps. In the first layout each OR3 stood near
 the middle of its neighbours, 64 um from its gate, and drove that wire at 222.9 ps of slew, which cost

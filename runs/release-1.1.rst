@@ -158,4 +158,5 @@ CI
 CI ran on a clean clone of commit 53b152f with an empty HOME: ``ci: 14 passed, 0 failed`` in 501 s,
 including sign-off's lock, design and bench on ``wms_eco1`` and the patched bench failing on release 1.0
 (run ci-53b152f). On commit 74d9ea3, which adds the ECO stage's failing case and the records, CI gave
-``ci: 14 passed, 0 failed`` in 649 s (run ci-74d9ea3).
+``ci: 14 passed, 0 failed`` in 649 s (run ci-74d9ea3), and on commit 1681a1a, which adds the equivalence job's
+failing case and the release record, in 395 s (run ci-1681a1a).

@@ -31,3 +31,4 @@ ci-53b152f,2026-12-21,53b152f,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 
 release-1.1,2026-12-21,53b152f,release,1,60957,43308,17.0,0,8.9,0,0,clean clone: make signoff rc 0 in 5898 s; SIGNOFF PASS wms 29 and wms_eco1 29 side by side; own-checks-eco1 PASS 7; handoff read-back PASS and pin order equal to 1.0; failing cases fail; --release on wms_eco1 SIGNOFF PASS 30; signed off,release-1.1
 eqcheck-eco1,2026-12-21,f0e23e1,equivalence,1,,,,,,,,ECO routed netlist against the patched RTL: EQUIVALENT; release 1.0's routed netlist: NOT-EQUIVALENT (11aec13),release-1.1
 ci-74d9ea3,2026-12-21,74d9ea3,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 649 s,release-1.1
+ci-1681a1a,2026-12-21,1681a1a,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 395 s; later commits change only README and runs/,release-1.1

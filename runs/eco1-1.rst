@@ -29,8 +29,8 @@ and the patch changed five, none of them among those:
 
 Their cones, copied back to nets that the database holds with the same values, came to ten cells: an
 OR3 and an inverter for each root gate (the inverters for fit and search, whose enables the database held
-only inverted), and five cells for the two transfer-word bits. The first attempt compared the patched
-netlist with the database directly and found 1,439 points, because the scan outputs and the gates' test
+only inverted), and five cells for the two transfer-word bits. The first attempt (run eco1-plan-1) compared the
+patched netlist with the database directly and found 1,439 points, because the scan outputs and the gates' test
 enables differ there; comparing with release 1.0's netlist first separates what the flow changed.
 
 Layout
@@ -62,7 +62,7 @@ nets, and in the second layout the drivers of 1.0 that they came from, such as t
 changed pin and puts a ``BUFx4`` next to the driver of every borrowed net more than 15 um away, seven in
 all. The enables lose up to 176 ps against 1.0 but keep 107 ps; design setup stayed at +7.1 ps and hold at
 FF at +10.2 ps in the flow's timing. ``make eco1_bad`` builds the second kind of layout again and shows the
-stage stopping on the slew limit.
+stage stopping on the slew limit (run eco1-bad).
 
 New cells take the sites of filler and decap cells next to where they are wanted, and the sites left
 over get decap and filler cells, so no other cell moves. The fifteen removed cells are release 1.0's
@@ -70,12 +70,23 @@ drivers of the five pins (two NAND2, three OR2, two OA331, two inverters, five b
 ``test_mode`` inverter that only fed the fit gate's old enable). Detailed routing was incremental and
 touched the 40 nets whose pins changed.
 
+Testbench and own scripts
+-------------------------
+
+The patched bench passed all nine runs on the patched RTL in 14.7 s in Verilator (run eco1-bench-1). With
+release 1.0's RTL its reset run failed: the overlapping resets at offset 10 ran a job with STEPS 0, the
+one-cycle resets with the engine idle left JOBS_DONE at 2 and 1 and STATUS uncleared, and the write sweep
+then hung. The own scripts ran on a copy of the third layout before the release run (run
+own-checks-eco1-copy): all seven passed, idle power 0.8291 of 14.2496 mW (5.82%), and the one-cycle form
+of the reset simulation failed on release 1.0's RTL and netlist on the STATUS read after the second reset,
+as it must.
+
 Sign-off
 --------
 
 Goals on the frozen figures were set from this estimate before the first sign-off run, with margin for
 buffers and rerouted neighbours: at most 60 cells added, 50 removed, 150 nets rerouted, none resized or
-moved. ``signoff run signoff/wms_eco1.toml --only frozen`` then read 17 cells added, 15 removed, none
+moved. ``signoff run signoff/wms_eco1.toml --only frozen`` (run eco1-frozen) then read 17 cells added, 15 removed, none
 resized or moved and 55 nets rerouted; the removed cells are listed under ``[frozen] except`` (sign-off does
 not count filler and decap cells). A run with ``--only logic,timing,layout,decks`` passed all 22 checks it
 ran (equiv, rtl, frozen, slack, drc, lvs, ir and the rest): setup +17.0 ps, hold +8.9 ps, drop 1.92%, busy

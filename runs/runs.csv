@@ -32,3 +32,8 @@ release-1.1,2026-12-21,53b152f,release,1,60957,43308,17.0,0,8.9,0,0,clean clone:
 eqcheck-eco1,2026-12-21,f0e23e1,equivalence,1,,,,,,,,ECO routed netlist against the patched RTL: EQUIVALENT; release 1.0's routed netlist: NOT-EQUIVALENT (11aec13),release-1.1
 ci-74d9ea3,2026-12-21,74d9ea3,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 649 s,release-1.1
 ci-1681a1a,2026-12-21,1681a1a,ci,1,,,,,,,,clean clone with an empty HOME: ci 14 passed 0 failed in 395 s; later commits change only README and runs/,release-1.1
+eco1-plan-1,2026-12-21,5a61914,eco plan,1,53770,,,,,,,patched netlist against the database directly: 1439 points (scan outputs and gate test enables); led to comparing with 1.0's netlist first: 5 points and 10 cells,eco1-1
+eco1-bench-1,2026-12-21,d7173f4,rtl simulation,1,,,,,,,,patched bench: 9 runs pass on the patched RTL in 14.7 s; reset run fails on 1.0's RTL (case a offset 10 and both one-cycle idle resets then a hang),eco1-1
+eco1-frozen,2026-12-21,5a61914,sign-off,1,,43308,,,,,,--only frozen on wms_eco1: placement failed on the 15 removed gates; 17 added 15 removed 55 rerouted; led to the except list,eco1-1
+eco1-bad,2026-12-21,f0e23e1,eco,1,,43308,,,,,,ECO stage without far-net buffers stops on 8 slew violations as it must,eco1-1
+own-checks-eco1-copy,2026-12-21,5a61914,own checks,1,,,,,,,,own-checks-eco1 on a copy of the ECO layout: PASS 7 (idle 5.82%); one-cycle reset simulation fails on 1.0's RTL and netlist as it must,eco1-1

@@ -203,6 +203,7 @@ the synchronizer's first flip-flop at SS (0.05 ns together), and ``presetn`` fol
 Reset       Clock   Period       Low pulse sure to be sampled
 =========== ======= ============ ================================
 ``rst_n``   clk     0.943 ns     1.00 ns or longer
+``rst_n``   clk     0.870 ns     0.92 ns or longer (1.15 GHz grade)
 ``presetn`` pclk    5.0 ns       5.05 ns or longer
 =========== ======= ============ ================================
 

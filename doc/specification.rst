@@ -301,6 +301,44 @@ Power. At the workload, about 30 mW of cells and 18 x 1.5 mW of macros draw abou
 3% of the supply is 19 mV of static drop. The idle limit is 15% of the workload's standard-cell power, so
 the ungated tree above the root gates and the ungated part must stay small.
 
+Speed grades
+------------
+
+Release 1.2 adds a 1.15 GHz grade (``clk`` at 870 ps) beside the 1.06 GHz block. The grade is release 1.1's
+RTL laid out again in the same outline, with the same pins in the same order, macro rows and supply grid.
+Only the core period and what follows from it differ: the clock of the functional mode and the bounds of
+one core period on the resets and the crossings. Every other target holds unchanged, ``pclk`` and the
+shift mode among them. In cycles the grade behaves exactly as the 1.06 GHz block, so its rate in
+sub-blocks per microsecond is higher by the ratio of the periods.
+
+A ``rst_n`` pulse is sure to be sampled by the grade when it lasts 870 ps plus the 49.3 ps of setup and hold
+of the synchronizer's first flip-flop (``SDFHx1_ASAP7_75t_R``) at SS, so 0.92 ns. The ``presetn`` rule of
+5.05 ns is unchanged.
+
+At 870 ps a stage has about 73 ps less for logic and wire than at 943 ps. Timed with the grade's
+constraints, release 1.1's routed layout fails setup in six units, worst in the setup unit's shear products
+and then in the controller, the vertical and horizontal filters, the address generator and the fit, each
+with a data path almost wholly of LVT cells. Those paths are what the grade's synthesis and threshold
+voltage plan must recover.
+
+Threshold voltages. The grade may use RVT, LVT and SLVT cells. An SLVT cell leaks about 6 times as much as
+its LVT twin and 40 times as much as its RVT twin at SS (``INVx1``: 38.8, 6.2 and 0.96 nW), so SLVT goes
+only where the other two cannot meet the clock, in this order:
+
+#. Synthesis maps with all three flavours, RVT first, and counts every SLVT cell as 30% larger than it is,
+   so that SLVT is taken only on paths that RVT and LVT at any size leave failing.
+#. In layout, no step may take an SLVT cell but the second turn of each setup repair. Its first turn uses
+   sizing, buffering and LVT; the second turn is allowed SLVT and works only on the endpoints that the first
+   left failing. Hold repair, buffering for slew and load, the clock tree (LVT buffers), and the filler and
+   decap cells never take SLVT.
+#. SLVT stays at or below 28% of the standard cells, counted on the final layout by the project's SLVT
+   script, which also reports the count of each flavour.
+
+At the cap, about 15,000 SLVT cells would add roughly 1 mW of leakage at SS, which would take the idle
+power from about 6% to about 11% of the workload's standard-cell power, within the limit of 15%. The plan
+expects far fewer. The grade's record gives the count of each flavour and the idle ratio measured on its
+layout.
+
 Verification
 ------------
 

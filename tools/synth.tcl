@@ -7,6 +7,10 @@ foreach lib $::env(SYNTH_LIBS) {
 read_lef $::env(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $::env(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# the 1.15 GHz grade gives slvt libraries too
+if {[string match *_SLVT_* $::env(SYNTH_LIBS)]} {
+  read_lef $::env(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_lef $::env(ASAP7_DIR)/lef/fakeram_256x64.lef
 flow_source $::env(ASAP7_DIR)/setRC.tcl
 
@@ -53,7 +57,16 @@ close $file
 
 set_clock_gating -cells ICGx1_ASAP7_75t_R -except $channel
 
-synthesize -stages $out/hints
+# Settings of a speed grade, where given: the price on the leakiest threshold voltage, which keeps slvt
+# to the paths that need it, and the effort.
+set synth_options {}
+if {[info exists ::env(SYNTH_LEAK_PRICE)] && $::env(SYNTH_LEAK_PRICE) ne ""} {
+  set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend synth_options -effort $::env(SYNTH_EFFORT)
+}
+synthesize -stages $out/hints {*}$synth_options
 
 write_netlist $out/wms.v
 write_hints $out/hints

@@ -22,12 +22,15 @@ SYNTH_LIBS = $(foreach vt,RVT LVT, \
   $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # timing repair in the layout may also take slvt cells
-EQ_LIBS = $(SYNTH_LIBS) \
-  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+SLVT_LIBS = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+EQ_LIBS = $(SYNTH_LIBS) $(SLVT_LIBS)
+
+# the 1.15 GHz grade: rvt, lvt and slvt, the macro last because the first library sets the units
+G1150_SYNTH_LIBS = $(filter-out %fakeram_256x64.lib,$(SYNTH_LIBS)) $(SLVT_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # synthesis
 SYNTH_DIR ?= build/synth
@@ -36,7 +39,7 @@ SYNTH_THREADS ?= 8
 .PHONY: synth
 synth: $(SYNTH_DIR)/wms.v
 
-$(SYNTH_DIR)/wms.v: $(call stamp,tools_wms_v,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC))
+$(SYNTH_DIR)/wms.v: $(call stamp,tools_wms_v,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES))
 	rm -rf $(SYNTH_DIR)/wms.v $(SYNTH_DIR)/hints
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
@@ -50,7 +53,7 @@ $(SYNTH_DIR)/wms.v: $(call stamp,tools_wms_v,tools/synth.tcl $(RTL_FILES) $(FUNC
 # does not start the layout ECO again.
 ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
 
-$(ECO1_SYNTH_DIR)/wms.v: $(call stamp,tools_eco1_wms_v,tools/synth.tcl $(ECO1_PATCH) $(RTL_FILES) $(FUNC_SDC)) \
+$(ECO1_SYNTH_DIR)/wms.v: $(call stamp,tools_eco1_wms_v,tools/synth.tcl $(ECO1_PATCH) $(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES)) \
     | $(ECO1_SRC)/design.json
 	rm -rf $(ECO1_SYNTH_DIR)
 	mkdir -p $(ECO1_SYNTH_DIR)
@@ -59,6 +62,21 @@ $(ECO1_SYNTH_DIR)/wms.v: $(call stamp,tools_eco1_wms_v,tools/synth.tcl $(ECO1_PA
 	$(GATESYN) --run-record $(ECO1_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(ECO1_SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(ECO1_SYNTH_DIR)/synth.log
+
+# synthesis of the 1.15 GHz grade from the release 1.1 copy, at its own period and with slvt priced
+# by its leakage, so that it goes only where rvt and lvt cannot meet the clock
+G1150_SYNTH_DIR = $(G1150_DIR)/synth
+G1150_LEAK_PRICE ?= 0.3
+
+$(G1150_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_wms_v,tools/synth.tcl $(ECO1_PATCH) $(RTL_FILES) $(G1150_SDC) \
+    $(SDC_BODIES)) | $(ECO1_SRC)/design.json
+	rm -rf $(G1150_SYNTH_DIR)
+	mkdir -p $(G1150_SYNTH_DIR)
+	SYNTH_DIR=$(G1150_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(G1150_SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO1_RTL)" FUNC_SDC=$(G1150_SDC) SYNTH_LEAK_PRICE=$(G1150_LEAK_PRICE) \
+	$(GATESYN) --run-record $(G1150_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(G1150_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(G1150_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(G1150_SYNTH_DIR)/synth.log
 
 # equivalence of a netlist with the rtl
 # an x of the reference is a free value that the netlist must match in every reachable state, so an x

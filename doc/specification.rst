@@ -329,8 +329,9 @@ only where the other two cannot meet the clock, in this order:
    so that SLVT is taken only on paths that RVT and LVT at any size leave failing.
 #. In layout, no step may take an SLVT cell but the second turn of each setup repair. Its first turn uses
    sizing, buffering and LVT; the second turn is allowed SLVT and works only on the endpoints that the first
-   left failing. Hold repair, buffering for slew and load, the clock tree (LVT buffers), and the filler and
-   decap cells never take SLVT.
+   left failing. Hold repair, buffering for slew and load, and the clock tree (LVT buffers) never take SLVT.
+   Filler and decap cells take the flavour of the cells beside them, because the implant layers must
+   continue along a row.
 #. SLVT stays at or below 28% of the standard cells, counted on the final layout by the project's SLVT
    script, which also reports the count of each flavour.
 

@@ -8,6 +8,10 @@ foreach lib $fast_libs {
     read_liberty $lib
   }
 }
+if {"SL" in $vt_tags} {
+  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt_cells
+}
 set_mode func
 define_scene SS -mode func -liberty $slow_libs
 define_scene FF -mode func -liberty $fast_libs

@@ -32,7 +32,7 @@ eco1-plan: $(ECO1_DIR)/plan.tcl
 
 # the layout change, from the 1.0 database; no placement, clock tree or full routing runs
 $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/plan.tcl $(FLOW_BUILD)/final.odb \
-    $(call stamp,flow_eco1_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco1.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+    $(call stamp,flow_eco1_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco1.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
 	@test -n "$(PNR)" || { echo "PNR is not defined (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(ECO1_FLOW)/logs
 	@echo "flow: eco1"

@@ -13,6 +13,10 @@ export FLOW_RESULTS = $(abspath $(FLOW_BUILD))
 export FLOW_THREADS ?= 4
 export NETLIST
 export SDC_FILE
+export FLOW_VT_TAGS ?= R L
+export FLOW_PLACE_SETUP_REPAIR ?= 0
+# prefix of the stages' stamps, so that a second layout in another folder keeps stamps of its own
+FLOW_STAMP ?=
 
 FLOW_SCRIPTS := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/load.tcl
 FLOW_STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_pins 6_place 7_repair
@@ -30,26 +34,26 @@ define flow_stage
 	fi
 endef
 
-$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(call stamp,flow_1_floorplan_odb,$(FLOW_SCRIPTS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl)
+$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(call stamp,$(FLOW_STAMP)flow_1_floorplan_odb,$(FLOW_SCRIPTS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl)
 	@rm -f $(FLOW_BUILD)/logs/times.txt
 	$(call flow_stage,1_floorplan,floorplan.tcl)
 
-$(FLOW_BUILD)/2_taps.odb: $(FLOW_BUILD)/1_floorplan.odb $(call stamp,flow_2_taps_odb,$(FLOW_DIR)/taps.tcl)
+$(FLOW_BUILD)/2_taps.odb: $(FLOW_BUILD)/1_floorplan.odb $(call stamp,$(FLOW_STAMP)flow_2_taps_odb,$(FLOW_DIR)/taps.tcl)
 	$(call flow_stage,2_taps,taps.tcl)
 
-$(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/2_taps.odb $(call stamp,flow_3_grid_odb,$(FLOW_DIR)/grid.tcl)
+$(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/2_taps.odb $(call stamp,$(FLOW_STAMP)flow_3_grid_odb,$(FLOW_DIR)/grid.tcl)
 	$(call flow_stage,3_grid,grid.tcl)
 
-$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_grid.odb $(call stamp,flow_4_scan_odb,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_order.tcl)
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_grid.odb $(call stamp,$(FLOW_STAMP)flow_4_scan_odb,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_order.tcl)
 	$(call flow_stage,4_scan,scan_stitch.tcl)
 
-$(FLOW_BUILD)/5_pins.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,flow_5_pins_odb,$(FLOW_DIR)/pins.tcl)
+$(FLOW_BUILD)/5_pins.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,$(FLOW_STAMP)flow_5_pins_odb,$(FLOW_DIR)/pins.tcl)
 	$(call flow_stage,5_pins,pins.tcl)
 
-$(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_pins.odb $(call stamp,flow_6_place_odb,$(FLOW_DIR)/place.tcl $(SDC_FILE))
+$(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_pins.odb $(call stamp,$(FLOW_STAMP)flow_6_place_odb,$(FLOW_DIR)/place.tcl $(SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,6_place,place.tcl)
 
-$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/6_place.odb $(call stamp,flow_7_repair_odb,$(FLOW_DIR)/repair.tcl $(SDC_FILE))
+$(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/6_place.odb $(call stamp,$(FLOW_STAMP)flow_7_repair_odb,$(FLOW_DIR)/repair.tcl $(SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,7_repair,repair.tcl)
 
 .PHONY: floorplan place flow_clean
@@ -63,30 +67,30 @@ export SHIFT_SDC_FILE ?= constraints/wms_shift.sdc
 ROUTE_THREADS ?= 8
 FLOW_STAGES += 8_cts 9_groute 10_droute 10_droute_failed 10_eco 10_eco_failed final
 
-$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_repair.odb $(call stamp,flow_8_cts_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/7_repair.odb $(call stamp,$(FLOW_STAMP)flow_8_cts_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,8_cts,cts.tcl)
 
-$(FLOW_BUILD)/9_groute.odb: $(FLOW_BUILD)/8_cts.odb $(call stamp,flow_9_groute_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/groute.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(FLOW_BUILD)/9_groute.odb: $(FLOW_BUILD)/8_cts.odb $(call stamp,$(FLOW_STAMP)flow_9_groute_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/groute.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,9_groute,groute.tcl)
 
 $(FLOW_BUILD)/10_droute.odb: private FLOW_THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/10_droute.odb: $(FLOW_BUILD)/9_groute.odb $(call stamp,flow_10_droute_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/droute.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(FLOW_BUILD)/10_droute.odb: $(FLOW_BUILD)/9_groute.odb $(call stamp,$(FLOW_STAMP)flow_10_droute_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/droute.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,10_droute,droute.tcl)
 
 $(FLOW_BUILD)/10_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_droute.odb $(call stamp,flow_10_eco_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_droute.odb $(call stamp,$(FLOW_STAMP)flow_10_eco_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,10_eco,eco.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_eco.odb $(call stamp,flow_final_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_eco.odb $(call stamp,$(FLOW_STAMP)flow_final_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
 	$(call flow_stage,11_final,final.tcl)
 
 # GDS from the routed DEF and the cells' own layouts; the macros have none and stay black boxes
 KLAYOUT ?= klayout
-GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef)
-GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VT_TAGS),asap7sc7p5t_28_$(vt)_1x_220121a.lef) fakeram_256x64.lef)
+GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,$(foreach vt,$(FLOW_VT_TAGS),asap7sc7p5t_28_$(vt)_220121a.gds))
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(call stamp,flow_final_gds,$(FLOW_DIR)/merge_gds.py)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(call stamp,$(FLOW_STAMP)flow_final_gds,$(FLOW_DIR)/merge_gds.py)
 	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd top_name=wms \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 	  -rd allow_empty=fakeram_256x64 -r $(FLOW_DIR)/merge_gds.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \

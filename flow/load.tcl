@@ -12,6 +12,25 @@ foreach lib $slow_libs {
 
 set results_dir $::env(FLOW_RESULTS)
 
+# slvt last
+# Where slvt cells are loaded, no step may take them but the second turn of each setup repair, which
+# works only on the paths that rvt, lvt and sizing left failing. Hold repair and buffering never take
+# them. Cells that synthesis mapped to slvt keep their flavour unless a repair resizes them.
+if {"SL" in $vt_tags} {
+  set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt_cells
+  rename repair_timing repair_timing_in_flavours
+  proc repair_timing {args} {
+    repair_timing_in_flavours {*}$args
+    if {"-setup" ni $args || "-hold" in $args} {
+      return
+    }
+    unset_dont_use $::slvt_cells
+    repair_timing_in_flavours {*}$args
+    set_dont_use $::slvt_cells
+  }
+}
+
 proc read_stage {name} {
   read_db $::results_dir/$name.odb
 }

@@ -14,6 +14,11 @@ if {[llength $unmatched] > 0} {
 set_wire_values
 estimate_parasitics -placement
 repair_design
+# The 1.15 GHz grade repairs setup on ideal clocks here already: its placement left x1 flip-flops and
+# inverters on wide fanouts that the repairs after the clock tree would have to mend on a full die.
+if {[info exists ::env(FLOW_PLACE_SETUP_REPAIR)] && $::env(FLOW_PLACE_SETUP_REPAIR)} {
+  repair_timing -setup
+}
 # legal sites, so that the rails reach every cell for the supply check below
 detailed_placement
 check_placement

@@ -2,7 +2,11 @@
 set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set site_name asap7sc7p5t
+# threshold voltages, R and L by default; the 1.15 GHz grade adds SL
 set vt_tags {R L}
+if {[info exists ::env(FLOW_VT_TAGS)]} {
+  set vt_tags $::env(FLOW_VT_TAGS)
+}
 set cell_lefs {}
 foreach vt $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -12,7 +16,7 @@ set macro_lefs [list $platform_dir/lef/$macro_master.lef]
 
 # slow corner views, 0.63 V 100 C
 set slow_libs {}
-foreach vt {RVT LVT} {
+foreach vt [lmap tag $vt_tags {string map {SL SLVT R RVT L LVT} $tag}] {
   foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
                  SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]

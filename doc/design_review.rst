@@ -7,8 +7,9 @@ first written. The table gives its severity, the fix now in the design, or the r
 or run that covers it. Findings DR1 to DR9 came from the first reading and R1 to R5 from a second reading of
 the plan. R6 came from synthesis's warnings on the controller, R7 from the controller's unit test and R8
 from a probe of the testbench, all after the RTL freeze. R9 and R10 came from the review of the plan for
-release 1.1, the functional ECO on the layout of release 1.0 that fixes R8. No target was relaxed to fix a
-finding.
+release 1.1, the functional ECO on the layout of release 1.0 that fixes R8. R11 to R14 came from the
+review of the plan for release 1.2, the 1.15 GHz grade of release 1.1's RTL. No target was relaxed to fix
+a finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -188,3 +189,39 @@ built or run, the row says "not run yet".
        holds after each, and in both the core runs with the value that SEARCH holds once ``job_ready``
        rises.
      - Bench run ``reset``, sweeping the reset's phase against the write's transfer.
+   * - R11
+     - A grade of the same RTL at 833 ps (1.2 GHz). Release 1.1's routed layout, timed at that period,
+       fails setup at 711 endpoints in seven units (setup unit -102.9 ps, controller -88.0, vertical
+       filter -79.7, horizontal filter -77.5, address generator -75.2, fit -71.6, cost -26.1), well
+       beyond what synthesis, sizing and threshold voltages recover without new register stages.
+     - medium
+     - The grade is set at 870 ps, where the same timing fails 380 endpoints in six units by at most
+       65.9 ps.
+     - Runs g1150-first (870 ps, ``make g1150-first``) and g1150-first-833 (``make g1150-first-833``).
+   * - R12
+     - At 870 ps the catch-all port budget of 0.283 ns is a larger share of the period than at 943 ps
+       (32.5% against 30%), so ports without a budget of their own (scan, ``test_mode``, the resets)
+       leave less inside the block.
+     - low
+     - None: the budget stays at 0.283 ns as the grade's limits fix it. Those ports are registered at
+       the pin or reach only synchronizers and scan flip-flops.
+     - Sign-off's timing of the grade (run release-1.2).
+   * - R13
+     - The root clock gates' enables carry release 1.1's reset term (R8). They are full-cycle paths
+       launched about 300 ps late by the clock tree into gates beside the clock pin, with about +34 to
+       +41 ps at 870 ps in release 1.1's layout. A miss there leaves a one-cycle core reset with the
+       engine idle unable to clear the gated flip-flops, and no zero-delay simulation shows it.
+     - medium
+     - The grade's layout keeps the root gates within 10 um of the clock pin, as release 1.0's flow
+       does, and places their enable logic freely, so the drivers and OR gates stand beside the gates.
+     - ``make limiting-paths`` on the grade's layout, and its slack in the grade's record (run
+       release-1.2).
+   * - R14
+     - The fill port's valid, with its 515 ps input delay, reaches the fill-word clock gate enables of
+       the reference buffer (+27.8 ps at 870 ps in release 1.1's layout) and the memory branch enable
+       (+45.5 ps). The memory branch enable cannot take a cycle more, because the locked bench checks the
+       two-cycle wake-up.
+     - medium
+     - None in the RTL. The grade's layout is timed on these paths like any other and must meet them.
+     - ``make limiting-paths`` on the grade's layout, and its slack in the grade's record (run
+       release-1.2).

@@ -4,8 +4,8 @@ Release 1.1
 Release 1.1 is release 1.0 with the ECO of run eco1-1: a reset that one clock edge samples low now
 clears the whole core domain (R8), the transfer word resets to the SEARCH register's reset values (R9),
 and the interface document states both outcomes of a SEARCH write that meets a core reset (R10). The
-release run rebuilt everything from a clean clone of commit 53b152f in ``/work/rel2``, with ``build/`` a
-link to an empty folder, and ran:
+release run rebuilt everything from a fresh, clean clone of commit 53b152f, with ``build/`` a link to an
+empty folder, and ran in the clone's root:
 
 ::
 
@@ -108,7 +108,7 @@ Equivalence
 -----------
 
 Beside sign-off's equiv and rtl checks, the project's own equivalence job compared the ECO's routed
-netlist with the patched RTL (``make eqcheck-eco1``, on the ECO built in ``/work/main`` at commit f0e23e1,
+netlist with the patched RTL (``make eqcheck-eco1``, on the ECO built in the development checkout at commit f0e23e1,
 whose DEF and netlist are byte for byte those of the release run): ``Verdict: EQUIVALENT (exit 0)``, with
 scan_en held at 0 and x of the reference as free values. The same job on release 1.0's routed netlist gave
 ``Verdict: NOT-EQUIVALENT (exit 1)``, first at a macro's clock pin (``make eqcheck-eco1-base``, commit

@@ -15,6 +15,9 @@ stamp = $(shell mkdir -p $(STAMP_DIR); \
   [ "$$new" = "$$old" ] || echo "$$new" > $(STAMP_DIR)/$(1); \
   echo $(STAMP_DIR)/$(1))
 
+# each mode's constraints are a short file that sets the core period and sources the mode's body
+SDC_BODIES := constraints/wms_func_body.sdc constraints/wms_shift_body.sdc
+
 # release 1.1, a functional ECO on the 1.0 layout; the patch applies to a copy of rtl/ and tb/
 ECO1_DIR ?= build/eco1
 ECO1_PATCH := eco/wms_eco1.patch
@@ -22,9 +25,15 @@ ECO1_SRC = $(ECO1_DIR)/src
 ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 HANDOFF_NAME ?= handoff-1.0
 
+# release 1.2, the 1.15 GHz grade of release 1.1's sources, laid out anew
+G1150_DIR ?= build/g1150
+G1150_SDC := constraints/wms_1150_func.sdc
+G1150_SHIFT_SDC := constraints/wms_1150_shift.sdc
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
+include flow/g1150.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
@@ -47,8 +56,10 @@ tables-check:
 	diff -q build/tables/wms_div_lut.sv rtl/wms_div_lut.sv
 
 # bank latency, candidate loop latency and cycles per sub-block
+MEASURE_DIR ?= build/measure
+
 measure:
-	$(PYTHON) scripts/measure.py
+	$(PYTHON) scripts/measure.py --work $(MEASURE_DIR)
 
 measure-self-test:
 	$(PYTHON) scripts/measure.py --self-test
@@ -76,8 +87,36 @@ ci-layout:
 # release 1.1's bench on its patched sources, and the same bench failing on release 1.0's
 ci-eco1: eco1-bench-signoff eco1_bench_base
 
-ci: test mutants-signoff ci-layout ci-eco1
-	@echo "ci: 14 passed, 0 failed"
+# the 1.15 GHz grade's configuration and design description
+.PHONY: ci-g1150
+ci-g1150: $(G1150_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_1150.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-design
+
+# top-level targets of ci
+CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150
+
+ci: $(CI_TARGETS)
+	@echo "ci: passed all $(words $(CI_TARGETS)) top-level targets ($(CI_TARGETS))"
+
+# The ci line must count one more target when one is added and one fewer when one is removed. Dry
+# runs of ci show it, because the recursive makes of ci-layout only print their commands under -n.
+CI_COUNT_ADDED ?= model-test
+.PHONY: ci-count-check
+ci_count = $(MAKE) --no-print-directory -n ci $(1) 2>&1 | sed -n 's/^echo "ci: passed all \([0-9]*\) top-level targets.*/\1/p'
+
+ci-count-check:
+	@base=$$($(call ci_count,)); \
+	added=$$($(call ci_count,CI_TARGETS='$(CI_TARGETS) $(CI_COUNT_ADDED)')); \
+	removed=$$($(call ci_count,CI_TARGETS='$(wordlist 2,$(words $(CI_TARGETS)),$(CI_TARGETS))')); \
+	echo "ci-count-check: $${base:-no} targets, $${added:-no} with $(or $(CI_COUNT_ADDED),nothing) added," \
+	  "$${removed:-no} with $(firstword $(CI_TARGETS)) removed"; \
+	if [ -z "$$base" ] || [ -z "$$added" ] || [ -z "$$removed" ]; then \
+	  echo "ci-count-check: FAIL a dry run of ci printed no ci line"; exit 1; \
+	fi; \
+	if [ "$$added" -ne $$((base + 1)) ] || [ "$$removed" -ne $$((base - 1)) ]; then \
+	  echo "ci-count-check: FAIL the ci line does not follow CI_TARGETS"; exit 1; \
+	fi; \
+	echo "ci-count-check: PASS"
 
 # the final layout held to the floorplan and scan targets
 .PHONY: check_layout_final own-checks signoff
@@ -94,20 +133,39 @@ own-checks: $(FLOW_BUILD)/final.gds
 	$(MAKE) idle-power POWER_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
-# every result from the sources to GDS, release 1.0's layout and release 1.1's ECO on it, both sign-off
-# runs side by side, and the project's own scripts on the ECO layout, which is the one shipped
-# Only the ECO's run records its figures in runs/signoff.csv, because both runs would write the file;
-# release 1.0's run compares its own rows there.
-signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json
+# every result from the sources to GDS: release 1.0's layout, release 1.1's ECO on it and the 1.15 GHz
+# grade, the three sign-off runs side by side, each in its own folder, and the project's own scripts on
+# the two shipped layouts, the ECO and the grade
+# Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other runs
+# compare theirs with the rows there, so no two runs write the file.
+SIGNOFF_CONFIGS := wms wms_eco1 wms_1150
+SIGNOFF_RECORD ?= wms_1150
+
+signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json g1150-gds $(G1150_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) power-sources-check || status=1; \
-	$(SIGNOFF) run signoff/wms.toml --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/wms_eco1.toml --record --out $(SIGNOFF_OUT)/eco1 > $(SIGNOFF_OUT)/eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	tail -n 2 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/eco1.log; \
+	$(MAKE) power-sources-check power-sources-check-g1150 || status=1; \
+	pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  record=$$([ "$$config" = "$(SIGNOFF_RECORD)" ] && echo --record); \
+	  $(SIGNOFF) run signoff/$$config.toml $$record --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
 	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) own-checks-g1150 || status=1; \
+	exit $$status
+
+# the grade alone: its layout, its sign-off run, which records its figures, and the own scripts on it
+.PHONY: signoff-g1150
+signoff-g1150: g1150-gds $(G1150_SRC)/design.json
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(SIGNOFF) run signoff/wms_1150.toml --record --out $(SIGNOFF_OUT)/wms_1150 > $(SIGNOFF_OUT)/wms_1150.log 2>&1 \
+	  || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/wms_1150.log; \
+	$(MAKE) own-checks-g1150 || status=1; \
 	exit $$status
 
 clean:

@@ -16,7 +16,7 @@ sys.path.insert(0, ROOT)
 import model.wms_model as model
 
 CASES = os.path.join(ROOT, "tests", "cases", "measure")
-BUILD = "/var/cache/wms-build/measure"
+BUILD = os.path.join(ROOT, "build", "measure")
 TESTBENCH = os.path.join("tb", "measure_tb.sv")
 FILE_LIST = os.path.join("tb", "wms_tb.f")
 

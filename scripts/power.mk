@@ -38,3 +38,10 @@ power-sources-check: $(FLOW_BUILD)/final.def
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def $(POWER_DIR)/wms_power.toml
 	diff -q $(POWER_DIR)/wms_power.toml signoff/wms_power.toml
+
+# the 1.15 GHz grade has the same grid and takes the same file
+.PHONY: power-sources-check-g1150
+power-sources-check-g1150: g1150-gds
+	@mkdir -p $(G1150_DIR)/power
+	$(PYTHON) scripts/power_sources.py $(G1150_FLOW)/final.def $(G1150_DIR)/power/wms_power.toml
+	diff -q $(G1150_DIR)/power/wms_power.toml signoff/wms_power.toml

@@ -51,6 +51,45 @@ foreach gate $root_gates {
   }
   incr offset
 }
+
+# root gate enables
+# The 1.15 GHz grade brings the cells that drive each root gate's enable, its OR gate and any buffers
+# behind it, into the rows above the gate, so that the enable net stays short; placement left them
+# by the enable flip-flops, up to 170 um away behind slew buffers. The reset term of each enable
+# must reach the gate's latch within the cycle, or a one-cycle reset with the engine idle is lost.
+set enable_cells {}
+if {[info exists ::env(FLOW_ROOT_ENABLES_BESIDE)] && $::env(FLOW_ROOT_ENABLES_BESIDE)} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach gate $root_gates {
+    set net [[$gate findITerm ENA] getNet]
+    set level 1
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [is_clock_gate $driver]} {
+        break
+      }
+      $driver setLocation [lindex [$gate getLocation] 0] [expr {[$core yMin] + $level * $row_height}]
+      lappend enable_cells $driver
+      incr level
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1 && ![string match OR* [[$driver getMaster] getName]]} {
+        error "unexpected cell [$driver getName] ([[$driver getMaster] getName]) on a root gate's enable"
+      }
+      if {[string match OR* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  if {[llength $enable_cells] < [llength $root_gates]} {
+    error "found [llength $enable_cells] enable cells for [llength $root_gates] root gates"
+  }
+}
 detailed_placement
 foreach gate $root_gates {
   set away [distance [center [$gate getBBox]] $clock_pin]
@@ -60,6 +99,14 @@ foreach gate $root_gates {
   $gate setPlacementStatus FIRM
   puts "root gate [$gate getName] at [um [lindex [$gate getLocation] 0]] [um [lindex [$gate getLocation] 1]],\
     [um $away] um from the clk pin"
+}
+foreach cell $enable_cells {
+  set away [distance [center [$cell getBBox]] $clock_pin]
+  if {$away > 2 * $root_gate_reach} {
+    error "enable cell [$cell getName] landed [um $away] um from the clk pin"
+  }
+  $cell setPlacementStatus FIRM
+  puts "enable cell [$cell getName] ([[$cell getMaster] getName]) [um $away] um from the clk pin"
 }
 
 # scan enable and test mode trees

@@ -15,6 +15,7 @@ export NETLIST
 export SDC_FILE
 export FLOW_VT_TAGS ?= R L
 export FLOW_PLACE_SETUP_REPAIR ?= 0
+export FLOW_ROOT_ENABLES_BESIDE ?= 0
 # prefix of the stages' stamps, so that a second layout in another folder keeps stamps of its own
 FLOW_STAMP ?=
 

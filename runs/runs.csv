@@ -37,3 +37,13 @@ eco1-bench-1,2026-12-21,d7173f4,rtl simulation,1,,,,,,,,patched bench: 9 runs pa
 eco1-frozen,2026-12-21,5a61914,sign-off,1,,43308,,,,,,--only frozen on wms_eco1: placement failed on the 15 removed gates; 17 added 15 removed 55 rerouted; led to the except list,eco1-1
 eco1-bad,2026-12-21,f0e23e1,eco,1,,43308,,,,,,ECO stage without far-net buffers stops on 8 slew violations as it must,eco1-1
 own-checks-eco1-copy,2026-12-21,5a61914,own checks,1,,,,,,,,own-checks-eco1 on a copy of the ECO layout: PASS 7 (idle 5.82%); one-cycle reset simulation fails on 1.0's RTL and netlist as it must,eco1-1
+g1150-first,2026-12-21,0333414,timing of release 1.1 at 870 ps,1,,,-65.9,,,,,380 setup endpoints at SS in six units (u_shear u_ctrl u_vfilt u_hfilt u_addr u_fit); none at FF or in shift or in hold,g1150-1
+g1150-first-833,2026-12-22,0333414,timing of release 1.1 at 833 ps,1,,,-102.9,,,,,711 setup endpoints at SS; seven units fail by 26 to 103 ps (review R11),g1150-1
+g1150-synth-a,2026-12-21,d1e3b55,synthesis,1,53408,20273.9,,,,,,870 ps default leakage price: 5515 slvt; estimate +3 ps,g1150-1
+g1150-synth-b,2026-12-21,d1e3b55,synthesis,1,55001,20422.6,,,,,,870 ps leakage price 0.3: 797 slvt; estimate +3 ps; taken,g1150-1
+g1150-synth-c,2026-12-21,d1e3b55,synthesis,1,52352,20232.3,,,,,,870 ps leakage price 0.3 effort high: 789 slvt; estimate -2 ps,g1150-1
+g1150-place-1,2026-12-21,d1e3b55,placement,1,,,-78.2,-539.3,,,,release 1.0's placement stage (no setup repair); x1 scan flop and inverter on wide fanouts,g1150-1
+g1150-place-2,2026-12-21,0333414,placement,1,,,34.2,0,,,,setup repair on placement; 207 slvt,g1150-1
+g1150-layout-1,2026-12-21,0333414,final,1,62297,,14.8,0,11.2,0,0,router extraction; root enables +170.8 ps (OR3 118-172 um away); fill gates +51.0; mem_en +76.0; 2336 hold buffers; 126 slvt,g1150-1
+g1150-layout-2,2026-12-22,89a1f59,final,1,62289,,25.7,0,11.2,0,0,router extraction; OR3 beside the root gates; root enables +180.6 ps; fill gates +57.7; mem_en +71.2; 2253 hold buffers; 132 slvt; the grade,g1150-1
+ci-g1150-design,2026-12-21,1fa7149,sign-off,1,,,,,,,,--only lock and design on wms_1150: 2 passed in 28 s,g1150-1

@@ -212,8 +212,9 @@ built or run, the row says "not run yet".
        +41 ps at 870 ps in release 1.1's layout. A miss there leaves a one-cycle core reset with the
        engine idle unable to clear the gated flip-flops, and no zero-delay simulation shows it.
      - medium
-     - The grade's layout keeps the root gates within 10 um of the clock pin, as release 1.0's flow
-       does, and places their enable logic freely, so the drivers and OR gates stand beside the gates.
+     - The grade's clock tree stage moves each gate's enable OR gate and any buffer behind it into the
+       rows above the gate before the tree is built and holds them there, so the enable nets stay a few
+       um long. Placement had left the OR gates 118 to 172 um away, beside the enable flip-flops.
      - ``make limiting-paths`` on the grade's layout, and its slack in the grade's record (run
        release-1.2).
    * - R14

@@ -38,6 +38,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/eco1.mk
+include scripts/g1150.mk
 
 .PHONY: all test model-test tables-check measure measure-self-test bench-signoff mutants-signoff \
         early ci ci-layout ci-eco1 clean

@@ -89,8 +89,9 @@ slvt_share_bad:
 SKEW_STAGE ?= final
 SKEW_DESIGN ?= $(FLOW_BUILD)/$(SKEW_STAGE).def
 SKEW_SPEF ?= $(if $(filter final,$(SKEW_STAGE)),$(FLOW_BUILD)/final.spef)
+SKEW_TIMER ?= $(OPENROAD) -no_init -no_splash -exit
 clock_skew_run = SKEW_DESIGN=$(abspath $(1)) SKEW_SPEF=$(2) FLOW_RESULTS=$(abspath $(3)) FLOW_THREADS=$(CHECK_THREADS) \
-  $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl > $(3)/clock_skew.log 2>&1
+  $(SKEW_TIMER) scripts/clock_skew.tcl > $(3)/clock_skew.log 2>&1
 
 clock_skew: $(SKEW_DESIGN) $(SKEW_SPEF)
 	@mkdir -p $(CHECKS_DIR)/skew

@@ -74,7 +74,7 @@ $(HANDOFF_DIR)/wms.pin_order.csv: $(FLOW_BUILD)/final.odb scripts/handoff/pin_or
 # constraints of each mode, with the port budgets resolved at each corner
 # The clock arrival at the reference registers is measured with one corner loaded, as in sign-off.
 define handoff_mode_rules
-$(HANDOFF_WORK)/arrivals.$(1).$(2): $(HANDOFF_DIR)/wms.$(2).spef $(handoff_sdc_$(1)) scripts/handoff/arrivals.tcl \
+$(HANDOFF_WORK)/arrivals.$(1).$(2): $(HANDOFF_DIR)/wms.$(2).spef $(handoff_sdc_$(1)) $(SDC_BODIES) scripts/handoff/arrivals.tcl \
     $(HANDOFF_COMMON)
 	$$(call handoff_run,arrivals.$(1).$(2),$(PNR),arrivals.tcl, \
 	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=$(handoff_sdc_$(1)))
@@ -132,7 +132,8 @@ $(HANDOFF_READBACK)/flat.$(1).$(2): $(HANDOFF_DIR)/wms.$(1).$(2).sdc $(HANDOFF_D
 	$$(call handoff_run,flat.$(1).$(2),$(PNR),port_timing.tcl,HANDOFF_VIEW=flat HANDOFF_MODE=$(1) \
 	  HANDOFF_CORNER=$(2) HANDOFF_CHECK_SDC=$(HANDOFF_DIR)/wms.$(1).$(2).sdc HANDOFF_RESULT=$$@)
 
-$(HANDOFF_READBACK)/source.$(1).$(2): $(handoff_sdc_$(1)) $(HANDOFF_DIR)/wms.$(2).spef scripts/handoff/port_timing.tcl
+$(HANDOFF_READBACK)/source.$(1).$(2): $(handoff_sdc_$(1)) $(SDC_BODIES) $(HANDOFF_DIR)/wms.$(2).spef \
+    scripts/handoff/port_timing.tcl
 	@mkdir -p $(HANDOFF_READBACK)
 	$$(call handoff_run,source.$(1).$(2),$(PNR),port_timing.tcl,HANDOFF_VIEW=flat HANDOFF_MODE=$(1) \
 	  HANDOFF_CORNER=$(2) HANDOFF_CHECK_SDC=$(handoff_sdc_$(1)) HANDOFF_RESULT=$$@)

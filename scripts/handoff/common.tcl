@@ -34,11 +34,27 @@ proc model_top_file {} {
   file join $::work_dir $::design_name.model_top.v
 }
 
+# lines of a constraints file, with the files that it sources from its own folder in their place
+# Each grade's file sets the period and sources the mode's common body. Signoff's helper stays a
+# source line.
+proc sdc_lines {sdc} {
+  set file [open $sdc]
+  set text [read -nonewline $file]
+  close $file
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] ([\w.-]+)\]\s*$} $line -> name]} {
+      lappend lines "# lines of $name" {*}[sdc_lines [file join [file dirname $sdc] $name]]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
 # clock variables of the sign-off constraints, as {variable clock}
 proc reference_clocks {sdc} {
-  set file [open $sdc]
-  set found [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} [read $file]]
-  close $file
+  set found [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} [join [sdc_lines $sdc] \n]]
   set pairs {}
   foreach {line variable clock} $found {
     lappend pairs $variable $clock

@@ -24,8 +24,7 @@ proc offset {clock command side} {
 
 set clock_of [reference_clocks $source_sdc]
 set lines {}
-set file [open $source_sdc]
-foreach line [split [read -nonewline $file] \n] {
+foreach line [sdc_lines $source_sdc] {
   if {[regexp {^\s*source\s+\S*signoff\S*\s*$} $line]} {
     continue
   }
@@ -39,12 +38,11 @@ foreach line [split [read -nonewline $file] \n] {
     set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
     set line [format "%s%s -clock %s -%s %.1f %s" $indent $command $clock $side $delay $objects]
   }
-  if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|signoff|clock_tree_built} $line]} {
+  if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|signoff|clock_tree_built|^\s*source\s} $line]} {
     error "line left unresolved in $source_sdc: $line"
   }
   lappend lines $line
 }
-close $file
 
 # note on the resolved budgets, where the sign-off procedures were sourced
 set notes [list \

@@ -117,33 +117,37 @@ set held_ports {scan_en test_mode}
 unset_case_analysis [get_ports $held_ports]
 estimate_parasitics -placement
 repair_design
-set held_nets {}
-set held_cells {}
-set pending [lmap port $held_ports {[$block findBTerm $port] getNet}]
-while {[llength $pending] > 0} {
-  set pending [lassign $pending net]
-  lappend held_nets [sta::db_net_to_sta $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {![$iterm isInputSignal] || [$master isSequential] || [is_clock_gate $inst]} {
-      continue
-    }
-    set outputs {}
-    set inputs 0
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal]} {
-        lappend outputs $pin
-      } elseif {[$pin isInputSignal]} {
-        incr inputs
+proc scan_control_trees {ports} {
+  set nets {}
+  set cells {}
+  set pending [lmap port $ports {[$::block findBTerm $port] getNet}]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend nets [sta::db_net_to_sta $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [is_clock_gate $inst]} {
+        continue
+      }
+      set outputs {}
+      set inputs 0
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend outputs $pin
+        } elseif {[$pin isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend cells [sta::db_inst_to_sta $inst]
+        lappend pending [[lindex $outputs 0] getNet]
       }
     }
-    if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-      lappend held_cells [sta::db_inst_to_sta $inst]
-      lappend pending [[lindex $outputs 0] getNet]
-    }
   }
+  list $cells $nets
 }
+lassign [scan_control_trees $held_ports] held_cells held_nets
 set_dont_touch $held_cells
 set_dont_touch $held_nets
 puts "scan enable and test mode trees: [llength $held_cells] cells kept from later repairs"
@@ -475,6 +479,18 @@ foreach name [lsort -unique $old_nets] {
   }
 }
 puts "scan: chains stitched again in tree order, $cross_hops hops between leaf nets"
+# The tree builder sizes clock gates up, and a larger gate loads its test enable pin on a tree that
+# was kept from repairs. The 1.15 GHz grade repairs those trees once more, then keeps them again.
+if {[info exists ::env(FLOW_SCAN_TREES_AFTER_TREE)] && $::env(FLOW_SCAN_TREES_AFTER_TREE)} {
+  unset_dont_touch $held_cells
+  unset_dont_touch $held_nets
+  estimate_parasitics -placement
+  repair_design
+  lassign [scan_control_trees $held_ports] held_cells held_nets
+  set_dont_touch $held_cells
+  set_dont_touch $held_nets
+  puts "scan enable and test mode trees repaired after the tree: [llength $held_cells] cells kept"
+}
 repair_design
 detailed_placement
 

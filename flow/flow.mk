@@ -16,6 +16,9 @@ export SDC_FILE
 export FLOW_VT_TAGS ?= R L
 export FLOW_PLACE_SETUP_REPAIR ?= 0
 export FLOW_ROOT_ENABLES_BESIDE ?= 0
+export FLOW_SCAN_TREES_AFTER_TREE ?= 0
+# pins taken from another layout's DEF, or placed by connectivity where empty
+export FLOW_PIN_DEF ?=
 # prefix of the stages' stamps, so that a second layout in another folder keeps stamps of its own
 FLOW_STAMP ?=
 
@@ -48,7 +51,8 @@ $(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/2_taps.odb $(call stamp,$(FLOW_STAMP)flo
 $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_grid.odb $(call stamp,$(FLOW_STAMP)flow_4_scan_odb,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_order.tcl)
 	$(call flow_stage,4_scan,scan_stitch.tcl)
 
-$(FLOW_BUILD)/5_pins.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,$(FLOW_STAMP)flow_5_pins_odb,$(FLOW_DIR)/pins.tcl)
+$(FLOW_BUILD)/5_pins.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,$(FLOW_STAMP)flow_5_pins_odb,$(FLOW_DIR)/pins.tcl) \
+    $(if $(FLOW_PIN_DEF),$(call stamp,$(FLOW_STAMP)flow_pin_def,$(FLOW_PIN_DEF)))
 	$(call flow_stage,5_pins,pins.tcl)
 
 $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_pins.odb $(call stamp,$(FLOW_STAMP)flow_6_place_odb,$(FLOW_DIR)/place.tcl $(SDC_FILE) $(SDC_BODIES))

@@ -8,8 +8,9 @@ G1150_SRC = $(G1150_DIR)/src
 G1150_PERIOD_NS := 0.870
 G1150_VT_TAGS := R L SL
 G1150_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(G1150_FLOW) NETLIST=$(G1150_SYNTH_DIR)/wms.v \
-  SDC_FILE=$(G1150_SDC) SHIFT_SDC_FILE=$(G1150_SHIFT_SDC) FLOW_VT_TAGS="$(G1150_VT_TAGS)" FLOW_PLACE_SETUP_REPAIR=1 FLOW_ROOT_ENABLES_BESIDE=1 \
-  FLOW_STAMP=g1150_
+  SDC_FILE=$(G1150_SDC) SHIFT_SDC_FILE=$(G1150_SHIFT_SDC) FLOW_VT_TAGS="$(G1150_VT_TAGS)" \
+  FLOW_PLACE_SETUP_REPAIR=1 FLOW_ROOT_ENABLES_BESIDE=1 FLOW_SCAN_TREES_AFTER_TREE=1 FLOW_STAMP=g1150_ \
+  FLOW_PIN_DEF=$(FLOW_BUILD)/5_pins.def
 
 .PHONY: g1150-src g1150-synth g1150-place g1150-cts g1150-groute g1150 g1150-gds g1150-first
 
@@ -27,19 +28,19 @@ g1150-src: $(G1150_SRC)/design.json
 g1150-synth: $(G1150_SYNTH_DIR)/wms.v
 
 # flow stages, each redone by the second make only where its inputs changed
-g1150-place: $(G1150_SYNTH_DIR)/wms.v
+g1150-place: $(G1150_SYNTH_DIR)/wms.v $(FLOW_BUILD)/5_pins.odb
 	+$(G1150_MAKE) $(G1150_FLOW)/7_repair.odb
 
-g1150-cts: $(G1150_SYNTH_DIR)/wms.v
+g1150-cts: $(G1150_SYNTH_DIR)/wms.v $(FLOW_BUILD)/5_pins.odb
 	+$(G1150_MAKE) $(G1150_FLOW)/8_cts.odb
 
-g1150-groute: $(G1150_SYNTH_DIR)/wms.v
+g1150-groute: $(G1150_SYNTH_DIR)/wms.v $(FLOW_BUILD)/5_pins.odb
 	+$(G1150_MAKE) $(G1150_FLOW)/9_groute.odb
 
-g1150: $(G1150_SYNTH_DIR)/wms.v
+g1150: $(G1150_SYNTH_DIR)/wms.v $(FLOW_BUILD)/5_pins.odb
 	+$(G1150_MAKE) $(G1150_FLOW)/final.odb
 
-g1150-gds: $(G1150_SYNTH_DIR)/wms.v $(G1150_SRC)/design.json
+g1150-gds: $(G1150_SYNTH_DIR)/wms.v $(FLOW_BUILD)/5_pins.odb $(G1150_SRC)/design.json
 	+$(G1150_MAKE) $(G1150_FLOW)/final.gds
 
 # the grade's first run: release 1.1's routed database timed with the grade's constraints

@@ -101,5 +101,38 @@ whose shorter minimum delays fall under the hold margin more often; that cause i
 counts and was not isolated by a run of its own.
 
 A sign-off run on layout 1 was stopped after 11 minutes, when layout 2 replaced it; lock, placement,
-size, design, structure, grid, crossings, macros, bench, coverage and lvs had passed. Layout 2 is the
-grade.
+size, design, structure, grid, crossings, macros, bench, coverage and lvs had passed.
+
+Layout 2's own checks all passed, but its pin order differed from release 1.0's in 673 rows: placed by
+connectivity, the bus bits of the grade's netlist took other slots on the same edges (west slot 1 held
+``fill_data[78]`` in place of ``fill_data[70]``). A sign-off run on layout 2 failed ``electrical`` on
+one net: the tree builder had sized the clock gate ``clockgate$_206`` up to ``ICGx8DC`` on a test enable
+net that the clock tree stage keeps from repairs, driven by an ``INVxp33``, which gave 547 ps of slew at
+SS against 320. The rest of that run passed (size, design, structure, grid, crossings, equiv,
+parasitics, slack, corners, macros, bench, coverage, lvs, routing, exceptions, constrained, clocks, sdc,
+drc, rtl, mutants and gatesim).
+
+Layout 3 takes every signal pin from release 1.0's ``5_pins.def`` (``FLOW_PIN_DEF``), and the clock tree
+stage repairs the scan enable and test mode trees once more after the tree
+(``FLOW_SCAN_TREES_AFTER_TREE``). Its PINS section equals release 1.0's final DEF line for line.
+
+======================================= =================
+Figure (router's extraction)            Layout 3
+======================================= =================
+Placed setup, ideal clocks              +1.0 ps
+Setup after the tree, before repair     -185.3 ps (``fill_valid`` into ``clockgate$_50``)
+Setup / hold after tree repair          +15.2 / +10.0 ps
+Global route: setup, overflow           +13.3 ps, 0
+Final setup SS / hold FF                +17.6 / +13.1 ps
+Root gate enables (worst)               +83.9 ps
+fill_valid to fill-word gates           +33.8 ps
+fill_valid to ``mem_en``                +73.7 ps
+Hold buffers                            2,107
+Cells R / L / SL                        44,038 / 18,677 / 110
+Detailed route markers                  0
+======================================= =================
+
+Sign-off's ``--only slack,electrical`` on layout 3 passed both: setup +25.9 ps at SS and hold +10.9 ps,
+extracted, and no slew, capacitance or fanout fault. Hold buffers by class: ports 521, macro inputs 322,
+scan hops 777, other paths 487, 25 fewer than release 1.0 in all. Layout 3 is the grade, built from
+commit af9ceb9.

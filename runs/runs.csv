@@ -45,8 +45,10 @@ g1150-synth-c,2026-12-21,d1e3b55,synthesis,1,52352,20232.3,,,,,,870 ps leakage p
 g1150-place-1,2026-12-21,d1e3b55,placement,1,,,-78.2,-539.3,,,,release 1.0's placement stage (no setup repair); x1 scan flop and inverter on wide fanouts,g1150-1
 g1150-place-2,2026-12-21,0333414,placement,1,,,34.2,0,,,,setup repair on placement; 207 slvt,g1150-1
 g1150-layout-1,2026-12-21,0333414,final,1,62297,,14.8,0,11.2,0,0,router extraction; root enables +170.8 ps (OR3 118-172 um away); fill gates +51.0; mem_en +76.0; 2336 hold buffers; 126 slvt,g1150-1
-g1150-layout-2,2026-12-22,89a1f59,final,1,62289,,25.7,0,11.2,0,0,router extraction; OR3 beside the root gates; root enables +180.6 ps; fill gates +57.7; mem_en +71.2; 2253 hold buffers; 132 slvt; the grade,g1150-1
+g1150-layout-2,2026-12-22,89a1f59,final,1,62289,,25.7,0,11.2,0,0,router extraction; OR3 beside the root gates; root enables +180.6 ps; fill gates +57.7; mem_en +71.2; 2253 hold buffers; 132 slvt,g1150-1
 ci-g1150-design,2026-12-21,1fa7149,sign-off,1,,,,,,,,--only lock and design on wms_1150: 2 passed in 28 s,g1150-1
-g1150-layout-2-signoff,2026-12-22,89a1f59,sign-off,1,62289,43308,,,,,,full run on layout 2: electrical failed (547 ps slew at clockgate$_206/SE); the other checks that finished passed; pin order 673 rows off 1.0's,g1150-1
+g1150-layout-2-signoff,2026-12-22,89a1f59,sign-off,1,62289,43308,34.8,,12.3,,,full run on layout 2: 27 passed; electrical failed (547 ps slew at clockgate$_206/SE); power 100.3 mW; drop 1.99%; pin order 673 rows off 1.0s,g1150-1
 g1150-layout-3,2026-12-22,af9ceb9,final,1,62825,,17.6,0,13.1,0,0,router extraction; release 1.0's pins; scan trees repaired after the tree; root enables +83.9; fill gates +33.8; mem_en +73.7; 2107 hold buffers; 110 slvt,g1150-1
 g1150-layout-3-quick,2026-12-22,af9ceb9,sign-off,1,,,25.9,,10.9,,,--only slack and electrical on layout 3: both pass,g1150-1
+own-checks-g1150-layout-3,2026-12-22,af9ceb9,own checks,1,,,,,,,,own-checks-g1150 on layout 3: PASS 7 (idle 5.73% of 15.60 mW; slvt 0.18%; skew 18.7/24.1 ps; loop 16; bank 5) in 15 min,g1150-1
+ci-6f07683,2026-12-22,6f07683,ci,1,,,,,,,,clean clone with an empty HOME: ci passed all 5 top-level targets in 543 s,g1150-1

@@ -139,8 +139,11 @@ own-checks: $(FLOW_BUILD)/final.gds
 # the two shipped layouts, the ECO and the grade
 # Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other runs
 # compare theirs with the rows there, so no two runs write the file.
+# Three runs on all cores each ran out of the machine's 47 GB and were killed, so each run gets a share
+# of the cores, which bounds the tools it starts at once.
 SIGNOFF_CONFIGS := wms wms_eco1 wms_1150
 SIGNOFF_RECORD ?= wms_1150
+SIGNOFF_JOBS ?= 5
 
 signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json g1150-gds $(G1150_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
@@ -149,13 +152,17 @@ signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json 
 	pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  record=$$([ "$$config" = "$(SIGNOFF_RECORD)" ] && echo --record); \
-	  $(SIGNOFF) run signoff/$$config.toml $$record --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
+	  $(SIGNOFF) run signoff/$$config.toml $$record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
+	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
-	$(MAKE) own-checks-eco1 || status=1; \
-	$(MAKE) own-checks-g1150 || status=1; \
+	$(MAKE) own-checks-eco1 > $(SIGNOFF_OUT)/own-checks-eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) own-checks-g1150 > $(SIGNOFF_OUT)/own-checks-g1150.log 2>&1 & grade=$$!; \
+	wait $$eco || status=1; \
+	wait $$grade || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/own-checks-eco1.log $(SIGNOFF_OUT)/own-checks-g1150.log; \
 	exit $$status
 
 # the grade alone: its layout, its sign-off run, which records its figures, and the own scripts on it

@@ -15,12 +15,43 @@ commit 53b152f and measured release 1.1 again. The run release-1.0 rebuilt relea
 of its commit (f08e441, tag ``v1.0``) and gave the same figures as the earlier runs on the layout of
 commit 1cf85b4 (signoff-3, own-checks-2, handoff-1), whose RTL, constraints and flow both releases keep.
 
+Speed grades
+------------
+
+Release 1.2 adds a 1.15 GHz grade of the same block beside it. The grade is release 1.1's RTL laid out
+again at 870 ps in the same outline, with the same pins in the same places and order, the same macro
+rows and the same supply grid, so the two blocks are interchangeable in the encoder core's floorplan.
+They differ in the figures below, each measured on its own final layout. In cycles the two are alike,
+so the grade's rate is higher by the ratio of the periods.
+
+=================================== ============================ ============================ ========================
+Figure                              1.06 GHz block (release 1.1) 1.15 GHz grade (release 1.2) Runs
+=================================== ============================ ============================ ========================
+``clk`` period                      943 ps                       870 ps
+Sub-blocks per us, bench            8.81 (120.38 cycles)         9.55 (120.38 cycles)         release-1.1, 1.2
+``rst_n`` pulse sure to be sampled  1.00 ns                      0.92 ns
+``presetn`` pulse                   5.05 ns                      5.05 ns
+Setup SS / hold FF, extracted       +17.0 / +8.9 ps              +25.9 / +10.9 ps             release-1.1, 1.2
+Busy power at SS (estimate)         94.8 mW                      100.5 mW                     release-1.1, 1.2
+Worst static drop (estimate)        1.92% (VSS)                  1.99% (VSS)                  release-1.1, 1.2
+Idle-power ratio, standard cells    5.82%                        5.73%                        release-1.1, g1150-1
+Cells RVT / LVT / SLVT              44,580 / 16,375 / 0          44,038 / 18,677 / 110        release-1.1, g1150-1
+Hold buffers                        2,132                        2,107                        release-1.1, g1150-1
+=================================== ============================ ============================ ========================
+
+The grade's clock tree has an insertion delay of 289 to 339 ps at SS and 167 to 200 ps at FF for ``clk``
+(run g1150-1), close to the 1.06 GHz block's, so the encoder core balances either against the same
+latency. The grade needs its own timing models and constraints, because its port delays count from the
+870 ps clock.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of release 1.1 into ``build/eco1/handoff/`` from the ECO's database, and
-``make handoff-check`` reads them back and checks that the pin order equals that of release 1.0, which
-``make handoff-1.0`` writes into ``build/handoff/``. None of them is committed.
+those of the 1.15 GHz grade into ``build/g1150/handoff/`` from the grade's database. ``make handoff-check``
+reads both sets back and checks that each pin order equals that of release 1.0, which ``make
+handoff-1.0`` writes into ``build/handoff/``. The two sets have the same files, and each file belongs to
+its own grade only. None of them is committed.
 
 =========================== ================================================================================
 File                        Content
@@ -63,12 +94,12 @@ Every timing and power figure through a macro is therefore an estimate.
 Clocks
 ------
 
-========= ================= ============= =============================================================
+========= ================= ============= ==========================================================================
 Clock     Functional        Shift         Notes
-========= ================= ============= =============================================================
-``clk``   1.06 GHz (943 ps) 100 MHz       Core clock of the four data interfaces
+========= ================= ============= ==========================================================================
+``clk``   1.06 GHz (943 ps) 100 MHz       Core clock of the four data interfaces; 1.15 GHz (870 ps) for the grade
 ``pclk``  200 MHz           100 MHz       APB clock, asynchronous to ``clk``
-========= ================= ============= =============================================================
+========= ================= ============= ==========================================================================
 
 The two clocks are asynchronous in both modes, and no phase relation between them is assumed. The block is
 timed with 30 ps of setup and 8 ps of hold uncertainty on each clock. Both clock pins are on the south
@@ -96,7 +127,8 @@ Resets
 and released at any time, because each passes a two-stage synchronizer in its own domain. A reset acts two
 clock cycles after the pin falls and ends two cycles after it rises. A pulse that an edge of the domain's
 clock samples low resets the whole domain, and one that no edge samples does nothing. For release 1.1 the
-encoder core must hold ``rst_n`` low for at least 1.00 ns and ``presetn`` for at least 5.05 ns, one
+encoder core must hold ``rst_n`` low for at least 1.00 ns (0.92 ns for the 1.15 GHz grade) and ``presetn``
+for at least 5.05 ns, one
 functional period of the domain's clock plus the setup and hold time of the synchronizer's first flip-flop
 at SS, so that the pulse is sure to be sampled. Release 1.0 needed each reset held low for at least two
 cycles of its clock (1.9 ns for ``rst_n``, 10 ns for ``presetn``), because with the engine idle a core

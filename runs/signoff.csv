@@ -24,19 +24,19 @@ wms_1150,bench_cycles,212122
 wms_1150,bench_idle_end_ns,184426
 wms_1150,bench_idle_start_ns,182251
 wms_1150,bench_subblock_cycles,120.38
-wms_1150,cell_area_um2,9422.06
+wms_1150,cell_area_um2,9430.08
 wms_1150,core_area_um2,41483
 wms_1150,die_area_um2,43307.7
 wms_1150,excepted_endpoints,348
 wms_1150,exceptions,16
-wms_1150,hold_slack_ns,0.012314
+wms_1150,hold_slack_ns,0.010903
 wms_1150,max_delays_ns,0.87
 wms_1150,period_ns,0.87
-wms_1150,power_mw,100.283
-wms_1150,setup_slack_ns,0.03476
+wms_1150,power_mw,100.481
+wms_1150,setup_slack_ns,0.025933
 wms_1150,synth_cells,54983
 wms_1150,timed_endpoints,53915
-wms_1150,wire_length_um,464564
+wms_1150,wire_length_um,477057
 wms_eco1,bench_busy_end_ns,197547
 wms_eco1,bench_busy_start_ns,1170.56
 wms_eco1,bench_cycles,212099

@@ -52,3 +52,8 @@ g1150-layout-3,2026-12-22,af9ceb9,final,1,62825,,17.6,0,13.1,0,0,router extracti
 g1150-layout-3-quick,2026-12-22,af9ceb9,sign-off,1,,,25.9,,10.9,,,--only slack and electrical on layout 3: both pass,g1150-1
 own-checks-g1150-layout-3,2026-12-22,af9ceb9,own checks,1,,,,,,,,own-checks-g1150 on layout 3: PASS 7 (idle 5.73% of 15.60 mW; slvt 0.18%; skew 18.7/24.1 ps; loop 16; bank 5) in 15 min,g1150-1
 ci-6f07683,2026-12-22,6f07683,ci,1,,,,,,,,clean clone with an empty HOME: ci passed all 5 top-level targets in 543 s,g1150-1
+release-1.2-oom,2026-12-22,6f07683,sign-off,1,,,,,,,,first release run: the three make signoff runs on all cores each ran out of 47 GB and were killed about five minutes in,release-1.2
+release-1.2,2026-12-22,28b48bf,sign-off,1,54983,43308,25.9,,10.9,,0,clean clone: make signoff: wms_1150 SIGNOFF PASS 28 and wms_eco1 SIGNOFF PASS 30; wms run stopped after 12 passed (layout byte for byte release-1.1's); own checks PASS 7 on both layouts; 1.0 and 1.1 DEF and netlist byte for byte release-1.1's,release-1.2
+release-1.2-handoff,2026-12-22,28b48bf,hand-off,1,,,,,,,,make handoff handoff-check: 13 views each for 1.1 and the grade; read-back within 1.3 ps (resets listed miss); both pin orders equal 1.0's; 279 s,release-1.2
+release-1.2-bad,2026-12-22,28b48bf,failing cases,1,,,,,,,,hand-off pin-order reset-bench reset-sim and bench failing cases all failed as they must; ci-count-check passed; 159 s,release-1.2
+release-1.2-release,2026-12-22,28b48bf,sign-off,1,,,,,,,,signoff --release on wms_1150 in the release clone: SIGNOFF PASS 29 passed,release-1.2

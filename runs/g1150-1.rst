@@ -31,6 +31,10 @@ router's extraction here is somewhat more pessimistic. The same timing at 833 ps
 g1150-first-833``, run g1150-first-833) fails 711 endpoints, by 26 to 103 ps in seven units (the six
 above and the cost unit), which set the grade at 870 ps (review R11).
 
+``make limiting-paths`` on release 1.1's layout with the grade's constraints (run limiting-1.1-870) gave
+the root clock gate enables +34.2 ps, ``fill_valid`` into the fill-word clock gates +28.1 ps and into
+``mem_en`` +41.5 ps, the paths of review R13 and R14.
+
 Synthesis
 ---------
 

@@ -57,3 +57,6 @@ release-1.2,2026-12-22,28b48bf,sign-off,1,54983,43308,25.9,,10.9,,0,clean clone:
 release-1.2-handoff,2026-12-22,28b48bf,hand-off,1,,,,,,,,make handoff handoff-check: 13 views each for 1.1 and the grade; read-back within 1.3 ps (resets listed miss); both pin orders equal 1.0's; 279 s,release-1.2
 release-1.2-bad,2026-12-22,28b48bf,failing cases,1,,,,,,,,hand-off pin-order reset-bench reset-sim and bench failing cases all failed as they must; ci-count-check passed; 159 s,release-1.2
 release-1.2-release,2026-12-22,28b48bf,sign-off,1,,,,,,,,signoff --release on wms_1150 in the release clone: SIGNOFF PASS 29 passed,release-1.2
+rebuild-1.0-1.1-dev,2026-12-22,af9ceb9,rebuild,1,,,,,,,,development rebuilds of release 1.0 and 1.1 after the constraint split (0333414) and the clock tree stage refactor (af9ceb9): final DEF and netlist byte for byte run release-1.1's each time,g1150-1
+limiting-1.1-870,2026-12-21,0333414,timing of release 1.1 at 870 ps,1,,,,,,,,make limiting-paths on release 1.1's layout at 870 ps: root gate enables +34.2 ps; fill_valid to fill-word gates +28.1; to mem_en +41.5 (review R13 R14),g1150-1
+own-checks-g1150-layout-2,2026-12-22,ae5f5ea,own checks,1,,,,,,,,own-checks-g1150 on layout 2: PASS 7 (idle 5.94%); hand-off and read-back PASS; pin order 673 rows off 1.0s (led to FLOW_PIN_DEF),g1150-1

@@ -31,8 +31,11 @@ $(ECO1_DIR)/plan.tcl: $(ECO1_SYNTH_DIR)/wms.v $(SYNTH_DIR)/wms.v $(FLOW_BUILD)/f
 eco1-plan: $(ECO1_DIR)/plan.tcl
 
 # the layout change, from the 1.0 database; no placement, clock tree or full routing runs
+# The stamp names release 1.1's constraints, not SDC_FILE: the grade's make reads these rules with its
+# own constraints, and would otherwise rewrite the stamp.
 $(ECO1_FLOW)/final.odb: $(ECO1_DIR)/plan.tcl $(FLOW_BUILD)/final.odb \
-    $(call stamp,flow_eco1_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco1.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(SDC_BODIES))
+    $(call stamp,flow_eco1_odb,$(CORNER_SCRIPTS) $(FLOW_DIR)/eco1.tcl constraints/wms_func.sdc constraints/wms_shift.sdc \
+    $(SDC_BODIES))
 	@test -n "$(PNR)" || { echo "PNR is not defined (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(ECO1_FLOW)/logs
 	@echo "flow: eco1"

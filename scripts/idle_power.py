@@ -14,6 +14,7 @@ SIM_SCOPE = "wms_power.bench.dut"
 WINDOWS = ("busy", "idle")
 FIGURES = ("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns")
 COMPONENTS = ("internal", "switching", "leakage")
+FLAVOURS = ("R", "L", "SL", "none", "fill")
 UNITS_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
 
 failures = []
@@ -190,7 +191,35 @@ def power_of(args, work, window, saif):
     cells["total"] = sum(cells[part] for part in COMPONENTS)
     if not all(math.isfinite(value) for value in list(cells.values()) + [macro]):
         stop("%s.power.json holds a value that is not a number" % report)
-    return {"cells": cells, "macro": macro, "annotated": counts.get("saif", 0), "pins": pins}
+    return {"cells": cells, "macro": macro, "annotated": counts.get("saif", 0), "pins": pins,
+            "flavours": flavours_of(report, cells["leakage"])}
+
+
+# standard-cell leakage by flavour; the rows must add up to the report's standard-cell leakage
+def flavours_of(report, leakage):
+    path = report + ".flavour.tsv"
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        stop("cannot read %s: %s" % (path, error.strerror))
+    if not lines or lines[0].split("\t") != ["flavour", "cells", "leakage_w"]:
+        stop("%s has no header line" % path)
+    rows = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            if len(fields) != 3 or fields[0] not in FLAVOURS or fields[0] in rows:
+                raise ValueError
+            rows[fields[0]] = (int(fields[1]), float(fields[2]))
+        except ValueError:
+            stop("%s has a line that is not understood: %s" % (path, line))
+    if set(rows) != set(FLAVOURS):
+        stop("%s lacks the rows of %s" % (path, ", ".join(sorted(set(FLAVOURS) - set(rows)))))
+    total = sum(leak for _, leak in rows.values())
+    if not math.isfinite(total) or abs(total - leakage) > max(1e-9, 0.005 * abs(leakage)):
+        stop("the leakage by flavour in %s adds up to %.6f mW, the report's standard-cell leakage is %.6f mW" %
+             (path, 1e3 * total, 1e3 * leakage))
+    return rows
 
 
 def main():
@@ -208,6 +237,7 @@ def main():
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power.tcl"))
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--limit", type=float, default=0.15, help="largest idle to busy ratio")
+    parser.add_argument("--leakage-max-mw", type=float, help="largest standard-cell leakage in the idle window")
     parser.add_argument("--min-annotated", type=float, default=0.99, help="least share of pins with activity")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     args = parser.parse_args()
@@ -259,6 +289,11 @@ def main():
               (window, start / 1000.0, end / 1000.0, spans[window] / 1000.0, 100.0 * share, power["pins"],
                100.0 * unknown[window], *[1e3 * power["cells"][part] for part in COMPONENTS + ("total",)],
                1e3 * power["macro"]))
+    print("leakage by flavour, mW (cells): window  " + "  ".join("%-18s" % vt for vt in FLAVOURS))
+    for window in WINDOWS:
+        rows = powers[window]["flavours"]
+        print("leakage by flavour, mW (cells): %-6s  " % window +
+              "  ".join("%-18s" % ("%.4f (%d)" % (1e3 * rows[vt][1], rows[vt][0])) for vt in FLAVOURS))
     for window in WINDOWS:
         share = powers[window]["annotated"] / powers[window]["pins"]
         if share < args.min_annotated:
@@ -274,6 +309,12 @@ def main():
           (1e3 * idle, 100.0 * ratio, 1e3 * busy, 100.0 * args.limit))
     if ratio > args.limit:
         fail("idle power is %.2f%% of busy power, above %.0f%%" % (100.0 * ratio, 100.0 * args.limit))
+    leakage = powers["idle"]["cells"]["leakage"]
+    if args.leakage_max_mw is not None:
+        print("idle_power: standard-cell leakage in the idle window %.4f mW (limit %.4f mW)" %
+              (1e3 * leakage, args.leakage_max_mw))
+        if 1e3 * leakage > args.leakage_max_mw:
+            fail("standard-cell leakage in the idle window is %.4f mW, above %.4f mW" % (1e3 * leakage, args.leakage_max_mw))
     print("idle_power: %.0f s in all" % (time.time() - started))
     print("idle_power: %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0

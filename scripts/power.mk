@@ -6,8 +6,10 @@ POWER_NETLIST ?= $(FLOW_BUILD)/7_repair.v
 POWER_DEF ?= $(POWER_NETLIST:.v=.def)
 POWER_SPEF ?= $(wildcard $(POWER_NETLIST:.v=.spef))
 POWER_FILES = $(POWER_NETLIST) $(CHECK_CELLS) $(CHECK_MODELS) tb/wms_tb.sv tb/wms_power.sv
+# POWER_LEAKAGE_MAX_MW, where given, bounds the standard-cell leakage of the idle window (release 1.3)
+POWER_LEAKAGE_MAX_MW ?=
 power_views = --netlist $(POWER_NETLIST) --layout $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-  --sdc $(FUNC_SDC) --openroad "$(OPENROAD)"
+  --sdc $(FUNC_SDC) --openroad "$(OPENROAD)" $(if $(POWER_LEAKAGE_MAX_MW),--leakage-max-mw $(POWER_LEAKAGE_MAX_MW))
 
 .PHONY: idle-power idle-power-bad
 
@@ -17,6 +19,20 @@ idle-power: $(CHECK_CELLS) $(CHECK_GATES)
 	@mkdir -p $(POWER_DIR)
 	set -o pipefail; $(PYTHON) scripts/idle_power.py --simulate "$(call check_sim_gates,$(POWER_FILES),wms_power)" \
 	  --activity "$(POWER_ACTIVITY)" $(power_views) --work $(POWER_DIR) | tee $(POWER_DIR)/idle_power.txt
+
+# the power analyses again on the activity of an earlier run in POWER_DIR, into POWER_AGAIN_DIR: the
+# leakage by flavour of a layout whose workload has run, or the same activity on a layout whose cells
+# differ only in flavour (release 1.3)
+POWER_AGAIN_DIR ?= $(POWER_DIR)/again
+.PHONY: idle-power-again
+idle-power-again:
+	@for file in reference.log busy.saif idle.saif; do \
+	  test -f $(POWER_DIR)/$$file || { echo "$(POWER_DIR)/$$file is missing, run make idle-power first"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_AGAIN_DIR)
+	set -o pipefail; $(PYTHON) scripts/idle_power.py --reference $(POWER_DIR)/reference.log \
+	  --busy-activity $(POWER_DIR)/busy.saif --idle-activity $(POWER_DIR)/idle.saif $(power_views) \
+	  --work $(POWER_AGAIN_DIR) | tee $(POWER_AGAIN_DIR)/idle_power.txt
 
 # The busy window's activity given for the idle window too must fail on the ratio.
 idle-power-bad:
@@ -45,3 +61,12 @@ power-sources-check-g1150: g1150-gds
 	@mkdir -p $(G1150_DIR)/power
 	$(PYTHON) scripts/power_sources.py $(G1150_FLOW)/final.def $(G1150_DIR)/power/wms_power.toml
 	diff -q $(G1150_DIR)/power/wms_power.toml signoff/wms_power.toml
+
+# release 1.3: the swapped layouts keep the grid, so both give the same file
+.PHONY: power-sources-check-release13
+power-sources-check-release13: $(ECO2_FLOW)/final.odb $(G1150_ECO1_FLOW)/final.odb
+	@mkdir -p $(ECO2_DIR)/power_sources $(G1150_ECO1_DIR)/power_sources
+	$(PYTHON) scripts/power_sources.py $(ECO2_FLOW)/final.def $(ECO2_DIR)/power_sources/wms_power.toml
+	diff -q $(ECO2_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
+	$(PYTHON) scripts/power_sources.py $(G1150_ECO1_FLOW)/final.def $(G1150_ECO1_DIR)/power_sources/wms_power.toml
+	diff -q $(G1150_ECO1_DIR)/power_sources/wms_power.toml signoff/wms_power.toml

@@ -14,6 +14,12 @@ stamp = $(shell mkdir -p $(STAMP_DIR); \
   old=$$(cat $(STAMP_DIR)/$(1) 2>/dev/null); \
   [ "$$new" = "$$old" ] || echo "$$new" > $(STAMP_DIR)/$(1); \
   echo $(STAMP_DIR)/$(1))
+# the same for a stage's settings, given as text
+stamp_text = $(shell mkdir -p $(STAMP_DIR); \
+  new=$$(echo '$(2)' | sha256sum | cut -c1-64); \
+  old=$$(cat $(STAMP_DIR)/$(1) 2>/dev/null); \
+  [ "$$new" = "$$old" ] || echo "$$new" > $(STAMP_DIR)/$(1); \
+  echo $(STAMP_DIR)/$(1))
 
 # each mode's constraints are a short file that sets the core period and sources the mode's body
 SDC_BODIES := constraints/wms_func_body.sdc constraints/wms_shift_body.sdc
@@ -34,11 +40,13 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
 include flow/g1150.mk
+include flow/vt_swap.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/eco1.mk
 include scripts/g1150.mk
+include scripts/vt_swap.mk
 
 .PHONY: all test model-test tables-check measure measure-self-test bench-signoff mutants-signoff \
         early ci ci-layout ci-eco1 clean
@@ -93,8 +101,14 @@ ci-eco1: eco1-bench-signoff eco1_bench_base
 ci-g1150: $(G1150_SRC)/design.json
 	$(SIGNOFF) run signoff/wms_1150.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-design
 
+# release 1.3's configurations and design descriptions
+.PHONY: ci-release13
+ci-release13: $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/eco2-design
+	$(SIGNOFF) run signoff/wms_1150_eco1.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco1-design
+
 # top-level targets of ci
-CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150
+CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13
 
 ci: $(CI_TARGETS)
 	@echo "ci: passed all $(words $(CI_TARGETS)) top-level targets ($(CI_TARGETS))"
@@ -134,21 +148,23 @@ own-checks: $(FLOW_BUILD)/final.gds
 	$(MAKE) idle-power POWER_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
-# every result from the sources to GDS: release 1.0's layout, release 1.1's ECO on it and the 1.15 GHz
-# grade, the three sign-off runs side by side, each in its own folder, and the project's own scripts on
-# the two shipped layouts, the ECO and the grade
-# Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other runs
-# compare theirs with the rows there, so no two runs write the file.
-# Three runs on all cores each ran out of the machine's 47 GB and were killed, so each run gets a share
-# of the cores, which bounds the tools it starts at once.
-SIGNOFF_CONFIGS := wms wms_eco1 wms_1150
-SIGNOFF_RECORD ?= wms_1150
-SIGNOFF_JOBS ?= 5
+# every result from the sources to GDS, and sign-off of the two shipped blocks of release 1.3
+# The layouts of releases 1.0, 1.1 and 1.2 are built as before, the flavour swap runs on 1.1's and
+# 1.2's, and the two sign-off runs of the shipped blocks run side by side, each in its own folder with
+# half of the cores. The own scripts then run on both swapped layouts, two at a time, with the clock
+# comparison against the start layouts and the review's limiting paths.
+# Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other run
+# compares its figures with the rows there, so no two runs write the file.
+# At release 1.2 three runs side by side, on five cores each, ran out of the machine's 47 GB, so the
+# earlier configurations run from a target of their own (signoff-earlier), two and then one.
+SIGNOFF_CONFIGS := wms_eco2 wms_1150_eco1
+SIGNOFF_RECORD ?= wms_1150_eco1
+SIGNOFF_JOBS ?= 7
 
-signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json g1150-gds $(G1150_SRC)/design.json
+signoff: $(ECO2_FLOW)/final.gds $(G1150_ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) power-sources-check power-sources-check-g1150 || status=1; \
+	$(MAKE) power-sources-check-release13 || status=1; \
 	pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  record=$$([ "$$config" = "$(SIGNOFF_RECORD)" ] && echo --record); \
@@ -158,19 +174,42 @@ signoff: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json 
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
-	$(MAKE) own-checks-eco1 > $(SIGNOFF_OUT)/own-checks-eco1.log 2>&1 & eco=$$!; \
-	$(MAKE) own-checks-g1150 > $(SIGNOFF_OUT)/own-checks-g1150.log 2>&1 & grade=$$!; \
+	$(MAKE) own-checks-eco2 > $(SIGNOFF_OUT)/own-checks-eco2.log 2>&1 & eco=$$!; \
+	$(MAKE) own-checks-g1150-eco1 > $(SIGNOFF_OUT)/own-checks-g1150-eco1.log 2>&1 & grade=$$!; \
 	wait $$eco || status=1; \
 	wait $$grade || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/own-checks-eco1.log $(SIGNOFF_OUT)/own-checks-g1150.log; \
+	tail -n 1 $(SIGNOFF_OUT)/own-checks-eco2.log $(SIGNOFF_OUT)/own-checks-g1150-eco1.log; \
+	$(MAKE) clock-unchanged > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release13 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	grep -h '^clock_unchanged:\|^limit:' $(SIGNOFF_OUT)/clock-unchanged.log $(SIGNOFF_OUT)/limiting-paths.log; \
 	exit $$status
 
-# the grade alone: its layout, its sign-off run, which records its figures, and the own scripts on it
+# the configurations of releases 1.0, 1.1 and 1.2 on their own layouts: two runs side by side, then the
+# third on all cores; none writes runs/signoff.csv
+EARLIER_CONFIGS := wms wms_eco1 wms_1150
+.PHONY: signoff-earlier
+signoff-earlier: $(FLOW_BUILD)/final.gds $(ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json g1150-gds $(G1150_SRC)/design.json
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) power-sources-check power-sources-check-g1150 || status=1; \
+	pids=""; \
+	for config in $(wordlist 1,2,$(EARLIER_CONFIGS)); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
+	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(SIGNOFF) run signoff/$(word 3,$(EARLIER_CONFIGS)).toml -j $$(( 2 * $(SIGNOFF_JOBS) )) \
+	  --out $(SIGNOFF_OUT)/$(word 3,$(EARLIER_CONFIGS)) > $(SIGNOFF_OUT)/$(word 3,$(EARLIER_CONFIGS)).log 2>&1 || status=1; \
+	for config in $(EARLIER_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
+	exit $$status
+
+# the 1.15 GHz grade of release 1.2 alone: its layout, its sign-off run and the own scripts on it
 .PHONY: signoff-g1150
 signoff-g1150: g1150-gds $(G1150_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(SIGNOFF) run signoff/wms_1150.toml --record --out $(SIGNOFF_OUT)/wms_1150 > $(SIGNOFF_OUT)/wms_1150.log 2>&1 \
+	$(SIGNOFF) run signoff/wms_1150.toml --out $(SIGNOFF_OUT)/wms_1150 > $(SIGNOFF_OUT)/wms_1150.log 2>&1 \
 	  || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/wms_1150.log; \
 	$(MAKE) own-checks-g1150 || status=1; \

@@ -73,12 +73,13 @@ g1150-first-%: $(ECO1_FLOW)/final.odb
 # into its clock gates and the memory branch enable; LIMIT_LAYOUT picks the folder of another layout
 LIMIT_LAYOUT ?= $(G1150_FLOW)
 LIMIT_SDC ?= $(G1150_SDC)
+LIMIT_SHIFT_SDC ?= $(G1150_SHIFT_SDC)
 
 .PHONY: limiting-paths
 limiting-paths:
 	@mkdir -p $(LIMIT_LAYOUT)/reports
 	LIMIT_DB=$(abspath $(LIMIT_LAYOUT)/final.odb) LIMIT_SPEF=$(abspath $(LIMIT_LAYOUT)/final.spef) \
-	  SDC_FILE=$(LIMIT_SDC) SHIFT_SDC_FILE=$(G1150_SHIFT_SDC) FLOW_RESULTS=$(abspath $(LIMIT_LAYOUT)) \
+	  SDC_FILE=$(LIMIT_SDC) SHIFT_SDC_FILE=$(LIMIT_SHIFT_SDC) FLOW_RESULTS=$(abspath $(LIMIT_LAYOUT)) \
 	  $(PNR) $(FLOW_DIR)/limiting_paths.tcl > $(LIMIT_LAYOUT)/reports/limiting_paths.log 2>&1 \
 	  || { tail -n 20 $(LIMIT_LAYOUT)/reports/limiting_paths.log; exit 1; }
 	@grep '^limit:' $(LIMIT_LAYOUT)/reports/limiting_paths.log

@@ -19,7 +19,8 @@
 # cell that breaks a floor keeps its flavour, or tries the faster twin.
 #
 # Passes take cells whose slack exceeds the guard by a falling multiple of their estimated loss, so
-# that the first batches hold cells far from any critical path and later ones need fewer undos.
+# that the first batches hold cells far from any critical path and later ones need fewer undos. A last
+# pass tries the candidates left one at a time.
 #
 # Outputs in FLOW_RESULTS: final.odb, final.def, final.v, final.spef, reports/vt_swap.rpt (figures
 # before and after, swaps by flavour, every batch undone with its reason) and reports/vt_swaps.tsv
@@ -342,6 +343,34 @@ foreach factor $pass_factors {
     $undone batches undone whole, $undone_cells cells undone on broken paths,\
     [expr {[clock seconds] - $pass_start}] s"
 }
+
+# last pass: the candidates left, one at a time in the same order, each kept only if no floor breaks
+# Batches undo every cell of theirs on a broken path, though one of them may have been enough; single
+# swaps find the rest of what the slack allows.
+set pass_start [clock seconds]
+set taken 0
+set single_kept 0
+foreach candidate $candidates {
+  lassign $candidate name vt target saved loss
+  if {[dict exists $swapped $name] || [dict exists $rejected $name,$target]} {
+    continue
+  }
+  if {[cell_setup_slack [$block findInst $name]] < $setup_guard} {
+    continue
+  }
+  incr taken
+  set entry [list $name $vt $target]
+  apply_batch [list $entry]
+  if {[broken] eq ""} {
+    dict set swapped $name [list $vt $target]
+    incr single_kept
+  } else {
+    undo_batch [list $entry]
+    dict set rejected $name,$target single
+  }
+}
+note "pass one at a time: $taken cells tried, $single_kept swapped, [dict size $swapped] swapped so far,\
+  [expr {[clock seconds] - $pass_start}] s"
 
 # results
 set counts [dict create]

@@ -70,10 +70,10 @@ eco2-gds: $(ECO2_FLOW)/final.gds
 # the grade: release 1.2's layout, rvt, lvt and slvt
 # The grade's layout is built by its own make (flow/g1150.mk): its final database is asked of that
 # make each time, and the stage compares dates with it afterwards. Inside that make the flow's own
-# rule builds the file.
+# rule builds the file. Its pins come from release 1.0's pin stage, which this make builds first.
 ifneq ($(FLOW_BUILD),$(G1150_FLOW))
 .PHONY: g1150-ask
-$(G1150_FLOW)/final.odb: g1150-ask
+$(G1150_FLOW)/final.odb: g1150-ask $(G1150_SYNTH_DIR)/wms.v $(FLOW_BUILD)/5_pins.odb
 	+$(G1150_MAKE) $@
 endif
 

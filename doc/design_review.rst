@@ -8,8 +8,9 @@ or run that covers it. Findings DR1 to DR9 came from the first reading and R1 to
 the plan. R6 came from synthesis's warnings on the controller, R7 from the controller's unit test and R8
 from a probe of the testbench, all after the RTL freeze. R9 and R10 came from the review of the plan for
 release 1.1, the functional ECO on the layout of release 1.0 that fixes R8. R11 to R14 came from the
-review of the plan for release 1.2, the 1.15 GHz grade of release 1.1's RTL. No target was relaxed to fix
-a finding.
+review of the plan for release 1.2, the 1.15 GHz grade of release 1.1's RTL. T1 and T2 came from the
+review of the plan for release 1.3, the leakage recovery of both shipped blocks by a change of
+threshold-voltage flavour. No target was relaxed to fix a finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -226,3 +227,29 @@ built or run, the row says "not run yet".
      - None in the RTL. The grade's layout is timed on these paths like any other and must meet them.
      - ``make limiting-paths`` on the grade's layout, and its slack in the grade's record (run
        release-1.2).
+   * - T1
+     - Swaps accepted on setup and hold alone break slew limits. An RVT ``BUFx4`` at SS gives 172.3 ps at
+       46 fF against 140.8 ps for its LVT twin, about 22% slower. The scan enable and test mode trees are
+       held constant by case analysis in both modes, so they show no slack and would rank first: an LVT
+       leaf at about 269 ps becomes about 329 ps against the 320 ps limit. A hold buffer into a macro
+       input at 190 ps becomes about 232 ps against the macro's 227 ps. With no cell added, no buffer can
+       mend either.
+     - high
+     - The swap stage keeps a batch only while slew, capacitance and fanout violations stay at zero and
+       no slew rises above 0.9 of its limit; the scan enable and test mode trees, the clock network and
+       the root gate enables keep their flavour.
+     - Sign-off's electrical check on both swapped layouts, and the stage's report of the worst slew
+       against its limit before and after (runs vt-swap-1 and release-1.3).
+   * - T2
+     - The release has no target for its purpose, and sign-off cannot see the saving. Sign-off's only
+       power figure is busy power (94.78 and 100.48 mW), and the whole idle standard-cell power is 0.83
+       and 0.89 mW, so even a large leakage saving moves ``power_mw`` by about 0.3%, within the record
+       check's 2%. A stage that undid every swap would still pass.
+     - medium
+     - A target in mW on standard-cell leakage at SS in the idle window, measured by the idle-power
+       script by flavour before and after, and held by that script (its ``--leakage-max-mw``): 0.75 of
+       the start on the grade, and on the 1.06 GHz block the corrected share described in the
+       specification's section on leakage recovery. The target stays in ``signoff/pending`` until met.
+     - The idle-power script on both swapped layouts in their own checks, its failing case on the start
+       layout (``make leakage-limit-bad``), and its figures in the release record (runs vt-first,
+       vt-swap-1 and release-1.3).

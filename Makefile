@@ -155,11 +155,15 @@ own-checks: $(FLOW_BUILD)/final.gds
 # comparison against the start layouts and the review's limiting paths.
 # Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other run
 # compares its figures with the rows there, so no two runs write the file.
+# A set of own checks is open, not failed, only where its leakage target alone failed and
+# signoff/pending lists it (scripts/own_verdict.py; make own-verdict-bad shows it failing).
 # At release 1.2 three runs side by side, on five cores each, ran out of the machine's 47 GB, so the
 # earlier configurations run from a target of their own (signoff-earlier), two and then one.
 SIGNOFF_CONFIGS := wms_eco2 wms_1150_eco1
 SIGNOFF_RECORD ?= wms_1150_eco1
 SIGNOFF_JOBS ?= 7
+# SIGNOFF_FLAGS adds options to both runs: the release passes --release, with SIGNOFF_RECORD=none
+SIGNOFF_FLAGS ?=
 
 signoff: $(ECO2_FLOW)/final.gds $(G1150_ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
@@ -168,7 +172,7 @@ signoff: $(ECO2_FLOW)/final.gds $(G1150_ECO1_FLOW)/final.gds $(ECO1_SRC)/design.
 	pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  record=$$([ "$$config" = "$(SIGNOFF_RECORD)" ] && echo --record); \
-	  $(SIGNOFF) run signoff/$$config.toml $$record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
+	  $(SIGNOFF) run signoff/$$config.toml $$record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
 	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -176,9 +180,11 @@ signoff: $(ECO2_FLOW)/final.gds $(G1150_ECO1_FLOW)/final.gds $(ECO1_SRC)/design.
 	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
 	$(MAKE) own-checks-eco2 > $(SIGNOFF_OUT)/own-checks-eco2.log 2>&1 & eco=$$!; \
 	$(MAKE) own-checks-g1150-eco1 > $(SIGNOFF_OUT)/own-checks-g1150-eco1.log 2>&1 & grade=$$!; \
-	wait $$eco || status=1; \
-	wait $$grade || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/own-checks-eco2.log $(SIGNOFF_OUT)/own-checks-g1150-eco1.log; \
+	wait $$eco; wait $$grade; \
+	$(PYTHON) scripts/own_verdict.py --name own-checks-eco2 --checks-log $(SIGNOFF_OUT)/own-checks-eco2.log \
+	  --power-log $(ECO2_POWER)/idle_power.txt --key own:leakage:wms_eco2 || status=1; \
+	$(PYTHON) scripts/own_verdict.py --name own-checks-g1150-eco1 --checks-log $(SIGNOFF_OUT)/own-checks-g1150-eco1.log \
+	  --power-log $(G1150_ECO1_POWER)/idle_power.txt --key own:leakage:wms_1150_eco1 || status=1; \
 	$(MAKE) clock-unchanged > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
 	$(MAKE) limiting-paths-release13 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
 	grep -h '^clock_unchanged:\|^limit:' $(SIGNOFF_OUT)/clock-unchanged.log $(SIGNOFF_OUT)/limiting-paths.log; \

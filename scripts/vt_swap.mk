@@ -129,3 +129,24 @@ pin-order-eco2-bad:
 
 pin-order-g1150-eco1-bad:
 	+$(g1150_eco1_make) pin-order-g1150-bad
+
+# make signoff's verdict of each set of own checks (scripts/own_verdict.py): open only where the
+# leakage target alone failed and signoff/pending lists it. One case must read OPEN and four FAIL.
+OWN_VERDICT_CASES := tests/cases/own_verdict
+own_verdict = $(PYTHON) scripts/own_verdict.py --name case --key own:leakage:wms_eco2
+
+.PHONY: own-verdict-bad
+own-verdict-bad:
+	@$(own_verdict) --checks-log $(OWN_VERDICT_CASES)/checks_open.log \
+	  --power-log $(OWN_VERDICT_CASES)/power_leakage.txt --pending $(OWN_VERDICT_CASES)/pending_row \
+	  | grep '^own_verdict: OPEN case: ' || { echo "own_verdict did not read the listed leakage miss as open"; exit 1; }
+	@status=0; \
+	for case in "checks_two.log power_leakage.txt pending_row" "checks_none.log power_leakage.txt pending_row" \
+	    "checks_open.log power_ratio.txt pending_row" "checks_open.log power_leakage.txt pending_other"; do \
+	  set -- $$case; \
+	  if $(own_verdict) --checks-log $(OWN_VERDICT_CASES)/$$1 --power-log $(OWN_VERDICT_CASES)/$$2 \
+	      --pending $(OWN_VERDICT_CASES)/$$3 > build/own_verdict_bad.out 2>&1; then \
+	    echo "own_verdict passed $$case"; status=1; \
+	  else grep '^own_verdict: FAIL case: ' build/own_verdict_bad.out || status=1; fi; \
+	done; rm -f build/own_verdict_bad.out; \
+	[ $$status = 0 ] && echo "own_verdict failed the four bad cases, as it must"; exit $$status

@@ -389,8 +389,19 @@ GHz block the target of 0.60 of the start cannot be met within the exclusions: t
 every candidate in RVT the block would still leak about 0.58 of the start, and 0.60 would need 95% of the
 candidates' leakage moved to RVT. Its target is corrected to the same share of the reachable saving that
 0.60 asked of the saving down to all-RVT: at most 0.737 of the start (0.2491 mW). Every
-other target of the requirements holds unchanged on both swapped layouts. Measured figures are in the
-release record; XX
+other target of the requirements holds unchanged on both swapped layouts.
+
+Outcome (run vt-swap-1, development build; the release run's figures are in its record). The grade
+swaps 10,463 cells (10,423 LVT to RVT, 32 SLVT to LVT, 8 SLVT to RVT) and leaks 0.2760 mW in the idle
+window, 0.734 of the start, within its target. The 1.06 GHz block swaps 8,766 LVT cells to RVT and leaks
+0.2555 mW, 0.756 of the start, above its target of 0.2491 mW, which stays open in ``signoff/pending``.
+Setup binds it: the 5,506 LVT candidates left lie on paths that an RVT twin would take below the guard.
+Of three attempts, the batches alone swapped 8,579 cells, the last pass one at a time 187 more, and a
+setup guard of 0 ps on this block alone (its flow timing reads at least 7.5 ps below sign-off's at the
+worst endpoints) 192 more again for 0.2534 mW (0.750); the third was not adopted, since it gives up the
+guard for 0.0021 mW and still misses the target. In the flow's timing both blocks keep setup at 6.0 ps
+or more at SS and their hold at FF, and the worst slew is the same before and after: 0.850 of its limit
+on cells and 0.899 on macro inputs on the 1.06 GHz block, 0.823 and 0.870 on the grade.
 
 Verification
 ------------

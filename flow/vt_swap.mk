@@ -87,6 +87,21 @@ $(G1150_ECO1_FLOW)/final.gds: $(G1150_ECO1_FLOW)/final.odb $(call stamp,vt_swap_
 g1150-eco1: $(G1150_ECO1_FLOW)/final.odb
 g1150-eco1-gds: $(G1150_ECO1_FLOW)/final.gds
 
+# pictures of both swapped layouts by flavour, for the README (doc/images/wms_eco2_vt.png and
+# wms_1150_eco1_vt.png are copies of these)
+VT_IMAGE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) fakeram_256x64.lef)
+# $(call vt_image_run,START_FOLDER,RESULTS,PICTURE)
+define vt_image_run
+	$(KLAYOUT) -zz -rd def_file=$(2)/final.def -rd start_def=$(1)/final.def -rd png_file=$(2)/$(3) \
+	  -rd image_width=800 -rd lef_files="$(VT_IMAGE_LEFS)" -r $(FLOW_DIR)/vt_image.py
+endef
+
+.PHONY: vt-image
+vt-image: $(ECO2_FLOW)/final.odb $(G1150_ECO1_FLOW)/final.odb $(FLOW_DIR)/vt_image.py
+	$(call vt_image_run,$(ECO1_FLOW),$(ECO2_FLOW),wms_eco2_vt.png)
+	$(call vt_image_run,$(G1150_FLOW),$(G1150_ECO1_FLOW),wms_1150_eco1_vt.png)
+
 # first run: what a swap has to work with on each start database, with sign-off's timing of the same
 # layout (VT_SIGNOFF_OUT names the folder of its runs)
 VT_SIGNOFF_OUT ?= $(SIGNOFF_OUT)

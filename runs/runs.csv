@@ -60,3 +60,9 @@ release-1.2-release,2026-12-22,28b48bf,sign-off,1,,,,,,,,signoff --release on wm
 rebuild-1.0-1.1-dev,2026-12-22,af9ceb9,rebuild,1,,,,,,,,development rebuilds of release 1.0 and 1.1 after the constraint split (0333414) and the clock tree stage refactor (af9ceb9): final DEF and netlist byte for byte run release-1.1's each time,g1150-1
 limiting-1.1-870,2026-12-21,0333414,timing of release 1.1 at 870 ps,1,,,,,,,,make limiting-paths on release 1.1's layout at 870 ps: root gate enables +34.2 ps; fill_valid to fill-word gates +28.1; to mem_en +41.5 (review R13 R14),g1150-1
 own-checks-g1150-layout-2,2026-12-22,ae5f5ea,own checks,1,,,,,,,,own-checks-g1150 on layout 2: PASS 7 (idle 5.94%); hand-off and read-back PASS; pin order 673 rows off 1.0s (led to FLOW_PIN_DEF),g1150-1
+vt-first,2026-12-22,40de46c,survey of the start layouts,1,,,7.1,,8.1,,,start layouts of release 1.1 and the grade: idle leakage 0.3378 and 0.3758 mW; LVT candidates 14272 and 16605 (110 SLVT); flow setup 7.5 to 15.3 ps below sign-off on 1.1 and up to 5.2 above on the grade; targets 0.2491 mW (corrected) and 0.2818 mW,vt-first
+vt-swap-eco2-1,2026-12-22,d8f0d82,swap stage,1,60957,,6.0,,8.1,,,1.06 GHz block: 8766 LVT to RVT in 140 s; flow slews unchanged; own checks OPEN on the leakage target alone (0.2555 mW against 0.2491); idle 5.29%; clock skew unchanged,vt-swap-1
+vt-swap-g1150-1,2026-12-22,d8f0d82,swap stage,1,62825,,6.0,,13.1,,,grade: 10463 swaps (SL->L 32 SL->R 8 L->R 10423) in 163 s; own checks PASS 7; idle leakage 0.2760 mW against 0.2818; idle 5.14%; clock skew unchanged,vt-swap-1
+vt-swap-eco2-guard0,2026-12-22,d8f0d82,swap stage,1,60957,,0.0,,8.1,,,third attempt on the 1.06 GHz block with no setup guard: 8958 swaps; idle leakage 0.2534 mW (0.750); not adopted,vt-swap-1
+signoff-eco2-dev,2026-12-22,d8f0d82,sign-off,1,53752,43308,11.8,,8.9,,0,wms_eco2 --record: SIGNOFF PASS 29; figures in runs/signoff.csv,vt-swap-1
+signoff-g1150-eco1-dev,2026-12-22,fdb7ee6,sign-off,1,,,,,,,,wms_1150_eco1 --record stopped after 16 checks passed to free the machine for the release run; no figures,vt-swap-1

@@ -53,7 +53,10 @@ endef
 .PHONY: eco2 eco2-gds g1150-eco1 g1150-eco1-gds vt-survey vt-survey-eco2 vt-survey-g1150 vt-survey-after
 
 # The second make of the own checks (scripts/vt_swap.mk) takes the swapped layouts as given.
-ifneq ($(RELEASE13_INNER),1)
+# top level only: not in the second make of the own checks and hand-off (RELEASE13_INNER), nor in
+# the inner makes of any hand-off (HANDOFF_NAME=handoff), which would otherwise build release 1.3's
+# blocks again from their own folders
+ifeq ($(RELEASE13_INNER)$(filter handoff,$(HANDOFF_NAME)),)
 
 # the 1.06 GHz block: release 1.1's layout, rvt and lvt
 $(ECO2_FLOW)/final.odb: $(ECO1_FLOW)/final.odb \

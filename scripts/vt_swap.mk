@@ -29,7 +29,10 @@ g1150_eco1_make = $(MAKE) --no-print-directory -f $(RELEASE13_MAKEFILE) RELEASE1
         handoff-g1150-eco1 handoff-check-g1150-eco1 pin-order-g1150-eco1 leakage-limit-bad \
         clock-unchanged limiting-paths-release13
 
-ifneq ($(RELEASE13_INNER),1)
+# top level only: not in the second make of the own checks and hand-off (RELEASE13_INNER), nor in
+# the inner makes of any hand-off (HANDOFF_NAME=handoff), which would otherwise build release 1.3's
+# blocks again from their own folders
+ifeq ($(RELEASE13_INNER)$(filter handoff,$(HANDOFF_NAME)),)
 # The own checks of release 1.1 and of the grade, with the leakage target on the idle-power script.
 own-checks-eco2: $(ECO2_FLOW)/final.gds $(ECO1_SYNTH_DIR)/wms.v $(ECO1_SRC)/design.json
 	+$(eco2_make) own-checks-eco1 POWER_LEAKAGE_MAX_MW=$(ECO2_LEAKAGE_MAX_MW)

@@ -7,7 +7,12 @@ and ordering rules are those of the Thamesbank-WMS interface document. These not
 over with the block, the figures measured on the final layout, and what the encoder core must supply
 around it. Each figure names the run that measured it; the runs are recorded in ``runs/``.
 
-The block is delivered as release 1.1, a functional ECO on the routed database of release 1.0 that
+Since release 1.3 the block is delivered as ``wms_eco2``: release 1.1's routed block with the flavour
+of 8,766 standard cells changed to lower its leakage, and nothing else (section Release 1.3). Figures
+that the swap cannot change, those of pins, outline, placement, clock tree and logic, are given below with
+the run of release 1.1 or earlier that measured them; timing and power are release 1.3's.
+
+Release 1.1 is a functional ECO on the routed database of release 1.0 that
 changes only the resets (section Resets). The ECO adds 17 cells, removes 15, moves none and leaves the
 pins, the outline, the placement and the clock tree as they were, so the figures of release 1.0 that
 depend on them hold for release 1.1 too. The run release-1.1 rebuilt both releases from a clean clone of
@@ -44,14 +49,58 @@ The grade's clock tree has an insertion delay of 289 to 339 ps at SS and 167 to 
 latency. The grade needs its own timing models and constraints, because its port delays count from the
 870 ps clock.
 
+Release 1.3: the blocks with recovered leakage
+----------------------------------------------
+
+Release 1.3 replaces both blocks with copies whose standard cells leak less: on each routed database,
+LVT and SLVT cells off the critical paths take their RVT twin (or, for SLVT, the LVT twin) of the same
+size. The twins have the same outline, pins and wires, so no cell is added, removed or moved and no net
+is rerouted; the ports, pins, pin order, outline, placement, clock tree, logic and the wires of M1 to M9
+are those of release 1.1 and 1.2, and sign-off held them so (``[frozen]``, run release-1.3). The clock
+network keeps its flavour, and its insertion delay and skews are the start's to 0.1 ps (run
+release-1.3), so the Clocks section holds for the 1.06 GHz block of release 1.3 as for release 1.1. The
+two release 1.3 blocks are ``wms_eco2`` (1.06 GHz) and ``wms_1150_eco1`` (1.15 GHz), and their views
+replace those of release 1.1 and 1.2 one for one. What differs:
+
+=========================================== =========================== =========================== ==============
+Figure                                      1.06 GHz (1.1 -> 1.3)       1.15 GHz (1.2 -> 1.3)       Runs
+=========================================== =========================== =========================== ==============
+Cells RVT / LVT / SLVT, after               53,349 / 7,608 / 0          54,469 / 8,286 / 70         release-1.3
+Cells RVT / LVT / SLVT, before              44,583 / 16,374 / 0         44,038 / 18,677 / 110       vt-first
+Standard-cell leakage, idle window, SS      0.3378 -> 0.2555 mW         0.3758 -> 0.2760 mW         vt-first,
+                                                                                                    release-1.3
+Standard-cell power, idle window, SS        0.83 -> 0.75 mW             0.89 -> 0.79 mW             vt-first,
+                                                                                                    release-1.3
+Idle-power ratio, standard cells            5.82% -> 5.29%              5.73% -> 5.14%              release-1.1,
+                                                                                                    g1150-1,
+                                                                                                    release-1.3
+Busy power at SS (estimate)                 94.78 -> 94.65 mW           100.48 -> 100.33 mW         release-1.1,
+                                                                                                    1.2, 1.3
+Setup at SS, extracted                      +17.0 -> +11.8 ps           +25.9 -> +2.4 ps            release-1.1,
+                                                                                                    1.2, 1.3
+Hold at FF, extracted                       +8.9 -> +8.9 ps             +10.9 -> +10.9 ps           release-1.1,
+                                                                                                    1.2, 1.3
+Worst static drop (estimate)                1.92% (VSS), unchanged      1.99% (VSS), unchanged      release-1.3
+=========================================== =========================== =========================== ==============
+
+Eight blocks of release 1.3 leak about 0.66 and 0.80 mW less at SS in the idle window than eight of
+release 1.1 and 1.2, by the idle-power script. The setup margin is smaller, since the swap spends slack
+on every path that has some: the grade's worst setup slack at SS is +2.4 ps, against +25.9 ps in
+release 1.2, and the 1.06 GHz block's +11.8 ps against +17.0 ps. The port budgets, the reset pulse widths and the pin positions do not change. The timing
+models of release 1.3 differ from release 1.1's and 1.2's only by the slower cells inside the block;
+an encoder core that has closed its timing against the views of release 1.1 or 1.2 must time again with
+those of release 1.3.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into ``build/eco1/handoff/`` from the ECO's database, and
-those of the 1.15 GHz grade into ``build/g1150/handoff/`` from the grade's database. ``make handoff-check``
-reads both sets back and checks that each pin order equals that of release 1.0, which ``make
-handoff-1.0`` writes into ``build/handoff/``. The two sets have the same files, and each file belongs to
-its own grade only. None of them is committed.
+``make handoff`` writes the views of release 1.3's blocks into ``build/eco2/handoff/`` (1.06 GHz) and
+``build/g1150/eco1/handoff/`` (1.15 GHz) from the swapped databases, and those of release 1.1 and of
+release 1.2's grade into ``build/eco1/handoff/`` and ``build/g1150/handoff/``. ``make handoff-check`` reads
+all four sets back and checks that each pin order equals that of release 1.0, which ``make
+handoff-1.0`` writes into ``build/handoff/``. The sets have the same files, and each file belongs to its
+own block only; the GDS of a release 1.3 block holds the cells of every flavour it uses. None of them
+is committed.
 
 =========================== ================================================================================
 File                        Content
@@ -231,18 +280,19 @@ its valid rises. The block has not been simulated with a stopped clock.
 ========================================================= ================= ===========
 Power, SS, workload of the testbench                      Value             Run
 ========================================================= ================= ===========
-Whole block, busy window, macros included (estimate)      94.8 mW           release-1.1
-Standard cells, busy window                               14.25 mW          release-1.1
-Standard cells, idle window                               0.83 mW           release-1.1
-Idle-power ratio, standard cells                          5.82%             release-1.1
-Macros' Liberty view, busy window (estimate)              53.63 mW          release-1.1
-Macros' Liberty view, idle window (estimate)              2.32 mW           release-1.1
-Idle-power ratio, cells and macros' Liberty (estimate)    4.64%             release-1.1
+Whole block, busy window, macros included (estimate)      94.65 mW          release-1.3
+Standard cells, busy window                               14.12 mW          release-1.3
+Standard cells, idle window                               0.75 mW           release-1.3
+Standard-cell leakage at SS, idle window                  0.2555 mW         release-1.3
+Idle-power ratio, standard cells                          5.29%             release-1.3
+Macros' Liberty view, busy window (estimate)              53.63 mW          release-1.3
+Macros' Liberty view, idle window (estimate)              2.32 mW           release-1.3
+Idle-power ratio, cells and macros' Liberty (estimate)    4.53%             release-1.3
 ========================================================= ================= ===========
 
 The whole-block figure is the sign-off power of the busy window, which adds the specification's 1.5 mW
 for each macro (27 mW in all) to the macros' Liberty power. The idle-power script reports the macros'
-Liberty power alone in each window; the ratio with the macros, 4.64% (3.15 of 67.88 mW), therefore
+Liberty power alone in each window; the ratio with the macros, 4.53% (3.07 of 67.74 mW), therefore
 leaves the 1.5 mW a macro out, since the specification gives no split of it between the windows. Both
 macro figures rest on the typical-only view and are estimates. The limit of 15% applies to the standard
 cells.
@@ -272,13 +322,13 @@ Figures handed over
 ============================================= ====================================================== ============
 Figure                                        Value                                                  Run
 ============================================= ====================================================== ============
-Bank latency, address issue to the filter's   5 cycles for every bank of both halves, without        release-1.1
+Bank latency, address issue to the filter's   5 cycles for every bank of both halves, without        release-1.3
 input register                                contention
-Candidate loop, last distortion to the next   16 cycles at most, for every block size and with       release-1.1
+Candidate loop, last distortion to the next   16 cycles at most, for every block size and with       release-1.3
 level's first bank address                    rejected candidates
-Cycles per 8x8 sub-block, back-to-back jobs   125.45 (8x8), 121.36 (16x16), 120.34 (32x32),          release-1.1
+Cycles per 8x8 sub-block, back-to-back jobs   125.45 (8x8), 121.36 (16x16), 120.34 (32x32),          release-1.3
                                               120.09 (64x64)
-Idle-power ratio, standard cells              5.82%                                                  release-1.1
+Idle-power ratio, standard cells              5.29%                                                  release-1.3
 ============================================= ====================================================== ============
 
 The bank latency, the candidate loop and the cycles per sub-block are measured in RTL simulation by the

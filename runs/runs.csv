@@ -66,3 +66,9 @@ vt-swap-g1150-1,2026-12-22,d8f0d82,swap stage,1,62825,,6.0,,13.1,,,grade: 10463 
 vt-swap-eco2-guard0,2026-12-22,d8f0d82,swap stage,1,60957,,0.0,,8.1,,,third attempt on the 1.06 GHz block with no setup guard: 8958 swaps; idle leakage 0.2534 mW (0.750); not adopted,vt-swap-1
 signoff-eco2-dev,2026-12-22,d8f0d82,sign-off,1,53752,43308,11.8,,8.9,,0,wms_eco2 --record: SIGNOFF PASS 29; figures in runs/signoff.csv,vt-swap-1
 signoff-g1150-eco1-dev,2026-12-22,fdb7ee6,sign-off,1,,,,,,,,wms_1150_eco1 --record stopped after 16 checks passed to free the machine for the release run; no figures,vt-swap-1
+release-1.3-first,2026-12-22,fdb7ee6,sign-off,1,,,,,,,,first release clone: make signoff exit 0 in 3759 s (peak 38.5 GB) with wms_eco2 PASS 30 and wms_1150_eco1 PASS 29; make handoff beside the --release runs rebuilt layouts it should only read (fixed in f6cf799); both --release runs stopped after 849 s with none failed,release-1.3
+release-1.3,2026-12-22,f6cf799,sign-off,1,53752,43308,11.8,,8.9,,0,clean clone: make signoff exit 0 in 3773 s (peak 35.2 GB): wms_eco2 SIGNOFF PASS 30; own checks OPEN on the leakage target alone (0.2555 mW); clock unchanged; releases 1.0 to 1.2 byte for byte,release-1.3
+release-1.3-grade,2026-12-22,f6cf799,sign-off,1,54983,43308,2.4,,10.9,,0,clean clone: make signoff: wms_1150_eco1 SIGNOFF PASS 29 (recorded); own checks PASS 7 (leakage 0.2760 mW); clock unchanged,release-1.3
+release-1.3-handoff,2026-12-22,f6cf799,hand-off,1,,,,,,,,make handoff handoff-check: 13 views each for 1.1 and the grade and both swapped blocks; read-back within 5.0 ps (resets listed miss); four pin orders equal 1.0's; 237 s,release-1.3
+release-1.3-bad,2026-12-22,f6cf799,failing cases,1,,,,,,,,leakage-limit clock-unchanged pin-order (both) own-verdict and hand-off failing cases all failed as they must; ci-count-check passed; 151 s,release-1.3
+release-1.3-release,2026-12-22,f6cf799,sign-off,1,,,,,,,,signoff --release on wms_eco2 and wms_1150_eco1 side by side in the release clone: SIGNOFF PASS 30 each; peak 41.0 GB; no build file rewritten,release-1.3

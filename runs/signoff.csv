@@ -37,6 +37,25 @@ wms_1150,setup_slack_ns,0.025933
 wms_1150,synth_cells,54983
 wms_1150,timed_endpoints,53915
 wms_1150,wire_length_um,477057
+wms_1150_eco1,bench_busy_end_ns,182077
+wms_1150_eco1,bench_busy_start_ns,1094.46
+wms_1150_eco1,bench_cycles,212122
+wms_1150_eco1,bench_idle_end_ns,184426
+wms_1150_eco1,bench_idle_start_ns,182251
+wms_1150_eco1,bench_subblock_cycles,120.38
+wms_1150_eco1,cell_area_um2,9430.08
+wms_1150_eco1,core_area_um2,41483
+wms_1150_eco1,die_area_um2,43307.7
+wms_1150_eco1,excepted_endpoints,348
+wms_1150_eco1,exceptions,16
+wms_1150_eco1,hold_slack_ns,0.010903
+wms_1150_eco1,max_delays_ns,0.87
+wms_1150_eco1,period_ns,0.87
+wms_1150_eco1,power_mw,100.327
+wms_1150_eco1,setup_slack_ns,0.002443
+wms_1150_eco1,synth_cells,54983
+wms_1150_eco1,timed_endpoints,53915
+wms_1150_eco1,wire_length_um,477057
 wms_eco1,bench_busy_end_ns,197547
 wms_eco1,bench_busy_start_ns,1170.56
 wms_eco1,bench_cycles,212099

@@ -66,8 +66,8 @@ Slew against its limit
 ============ ===================================================== ============================================================
 Block        cells (320 ps)                                        macro inputs (227 ps)
 ============ ===================================================== ============================================================
-1.06 GHz     272.1 ps (0.850) at ``hold8556/Y``                   204.1 ps (0.899) at ``u_refbuf.g_bank[1].g_half[0]`` ``wd_in[51]``
-1.15 GHz     263.3 ps (0.823) at ``hold16042/Y``                  197.5 ps (0.870) at ``u_refbuf.g_bank[7].g_half[0]`` ``wd_in[49]``
+1.06 GHz     272.1 ps (0.850) at ``hold8556/Y``                    204.1 ps (0.899) at ``u_refbuf.g_bank[1].g_half[0]`` ``wd_in[51]``
+1.15 GHz     263.3 ps (0.823) at ``hold16042/Y``                   197.5 ps (0.870) at ``u_refbuf.g_bank[7].g_half[0]`` ``wd_in[49]``
 ============ ===================================================== ============================================================
 
 Both worst pins are hold buffers. The macro input of the 1.06 GHz block is already at 0.899 of its

@@ -1,5 +1,5 @@
 Run vt-swap-1: the swap stage on both shipped blocks (release 1.3, development runs)
-===================================================================================
+====================================================================================
 
 The development runs of release 1.3's swap stage (``flow/vt_swap.tcl``, ``make eco2 g1150-eco1``), made
 before the release run, in the development build folder. The start databases are release 1.1's and
@@ -69,9 +69,10 @@ Idle power, standard cells                  5.29% (0.7467 of 14.1185 mW)   5.14%
 Leakage, idle window, RVT / LVT / SLVT      0.1045 / 0.1510 / 0 mW         0.1062 / 0.1635 / 0.0062 mW
 Leakage, idle window                        0.2555 mW, limit 0.2491: FAIL  0.2760 mW, limit 0.2818: pass
 Leakage, busy window, RVT / LVT / SLVT      0.0886 / 0.1128 / 0 mW         0.0903 / 0.1197 / 0.0048 mW
-Verdict                                     OPEN (``scripts/own_verdict.py``: PASS 7
-                                            only the leakage target failed, and
-                                            signoff/pending lists it)
+Verdict                                     OPEN: only the leakage         PASS 7
+                                            target failed, and
+                                            ``signoff/pending`` lists it
+                                            (``scripts/own_verdict.py``)
 =========================================== ============================== ==============================
 
 Against the start layouts (run vt-first): the idle window's leakage fell from 0.3378 to 0.2555 mW on the

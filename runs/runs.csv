@@ -72,3 +72,4 @@ release-1.3-grade,2026-12-22,f6cf799,sign-off,1,54983,43308,2.4,,10.9,,0,clean c
 release-1.3-handoff,2026-12-22,f6cf799,hand-off,1,,,,,,,,make handoff handoff-check: 13 views each for 1.1 and the grade and both swapped blocks; read-back within 5.0 ps (resets listed miss); four pin orders equal 1.0's; 237 s,release-1.3
 release-1.3-bad,2026-12-22,f6cf799,failing cases,1,,,,,,,,leakage-limit clock-unchanged pin-order (both) own-verdict and hand-off failing cases all failed as they must; ci-count-check passed; 151 s,release-1.3
 release-1.3-release,2026-12-22,f6cf799,sign-off,1,,,,,,,,signoff --release on wms_eco2 and wms_1150_eco1 side by side in the release clone: SIGNOFF PASS 30 each; peak 41.0 GB; no build file rewritten,release-1.3
+ci-0b51dfb,2026-12-22,0b51dfb,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 6 top-level targets in 274 s,release-1.3

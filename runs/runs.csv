@@ -73,3 +73,5 @@ release-1.3-handoff,2026-12-22,f6cf799,hand-off,1,,,,,,,,make handoff handoff-ch
 release-1.3-bad,2026-12-22,f6cf799,failing cases,1,,,,,,,,leakage-limit clock-unchanged pin-order (both) own-verdict and hand-off failing cases all failed as they must; ci-count-check passed; 151 s,release-1.3
 release-1.3-release,2026-12-22,f6cf799,sign-off,1,,,,,,,,signoff --release on wms_eco2 and wms_1150_eco1 side by side in the release clone: SIGNOFF PASS 30 each; peak 41.0 GB; no build file rewritten,release-1.3
 ci-0b51dfb,2026-12-22,0b51dfb,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 6 top-level targets in 274 s,release-1.3
+rebuild-1.3-dev,2026-12-22,d8f0d82,rebuild,1,,,,,,,,development rebuild from an empty build folder (make -j 3 eco2-gds g1150-eco1-gds): 6.6 minutes; final DEF and netlist of 1.0 1.1 1.2 and both swapped layouts byte for byte the earlier ones,vt-swap-1
+handoff-fix-dev,2026-12-22,f6cf799,hand-off,1,,,,,,,,development build: make handoff handoff-check after the fix of f6cf799 left every layout netlist and GDS as it was (sha256 and dates before and after) and passed for all four blocks; led to the second release run,release-1.3

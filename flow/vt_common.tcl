@@ -1,7 +1,3 @@
-# shared by the threshold-voltage survey and the swap stage (release 1.3)
-# A routed database is timed with its extracted parasitics in four scenes: SS and FF in the
-# functional mode, SS and FF in the shift mode. Cells are classed by flavour and by whether the
-# swap may change them.
 source [file join [file dirname [info script]] corners.tcl]
 
 proc load_routed {db spef} {
@@ -41,6 +37,7 @@ proc is_clock_gate_master {master} {
 
 # the scan enable and test mode trees: buffers and inverters that carry the ports to their loads,
 # found as the clock tree stage finds them
+# case analysis holds these trees constant, so the timer shows no slack through them
 proc held_tree_cells {ports} {
   set cells {}
   set pending [lmap port $ports {[$::block findBTerm $port] getNet}]

@@ -4,13 +4,7 @@ from collections import Counter
 
 import pya
 
-# Picture of a swapped layout by threshold-voltage flavour, without wires or supply, for the README
-# (release 1.3). Run by klayout -zz -r, with the names below given by -rd:
-#   def_file    the swapped layout's DEF
-#   start_def   the start layout's DEF: a cell whose master differs there is drawn as swapped
-#   png_file    the picture to write
-#   lef_files   the technology, cell and macro LEFs, space-separated
-#   image_width width in pixels
+# names given by -rd
 def_file = globals()["def_file"]
 start_def = globals()["start_def"]
 png_file = globals()["png_file"]

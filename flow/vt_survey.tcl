@@ -1,12 +1,3 @@
-# release 1.3's first run: what a flavour swap has to work with on a routed database
-# Reports, for the database VT_DB with its parasitics VT_SPEF:
-# - cells by flavour, and why cells keep theirs (registers, clock network, scan enable and test mode
-#   trees, root gate enables, dont_touch);
-# - the worst setup slack through each lvt and slvt cell, counted above 10, 25, 50 and 100 ps;
-# - the worst slew against its limit on cell pins and macro inputs;
-# - the flow's slack against sign-off's at the worst 20 endpoints of each side, from sign-off's
-#   per-endpoint table of the same layout (VT_SIGNOFF_TIMING, the timing folder of its run).
-# The report is $results_dir/reports/vt_survey.rpt; the log gets summary lines.
 source [file join [file dirname [info script]] vt_common.tcl]
 
 load_routed $::env(VT_DB) $::env(VT_SPEF)

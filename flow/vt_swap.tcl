@@ -1,30 +1,3 @@
-# release 1.3: leakage recovery by a change of threshold-voltage flavour on a routed database
-# The stage reads the routed database VT_DB with its extracted parasitics VT_SPEF, times it at SS
-# (setup) and FF (hold) in the functional and the shift mode, and gives lvt and slvt cells the
-# flavour of a slower, less leaky twin of the same size where every path through them keeps the
-# setup guard. No cell is added, removed or moved and no wire changes: the twins share their
-# footprint and pins, and differ only in the implant layer.
-#
-# Candidates are standard cells outside the clock network: clock gates and the clock network's
-# buffers and inverters, the scan enable and test mode trees (held constant by case analysis, so they
-# show no slack), the root clock gates' enable cells, dont_touch cells and the synchronizers'
-# flip-flops keep their flavour. Registers are candidates: their clock pins stay on the tree.
-# Candidates go in order of leakage saved per ps of slack lost, slvt cells first, each to its slowest
-# twin whose estimated loss leaves the guard. Swaps are made in batches; after each batch the timer
-# must still show setup at or above VT_SETUP_GUARD at SS in both modes, hold at or above
-# VT_HOLD_GUARD (or the start's worst, where that is lower) at FF in both modes, no max slew,
-# capacitance or fanout violation, and no slew above VT_SLEW_RATIO of its limit. A batch that breaks
-# any of these is first mended by undoing the batch's cells on the broken paths (they wait for the
-# next pass); where that does not mend it, the batch is undone and tried again in halves, and a single
-# cell that breaks a floor keeps its flavour, or tries the faster twin.
-#
-# Passes take cells whose slack exceeds the guard by a falling multiple of their estimated loss, so
-# that the first batches hold cells far from any critical path and later ones need fewer undos. A last
-# pass tries the candidates left one at a time.
-#
-# Outputs in FLOW_RESULTS: final.odb, final.def, final.v, final.spef, reports/vt_swap.rpt (figures
-# before and after, swaps by flavour, every batch undone with its reason) and reports/vt_swaps.tsv
-# (one row for each cell swapped).
 source [file join [file dirname [info script]] vt_common.tcl]
 
 set setup_guard $::env(VT_SETUP_GUARD)
@@ -88,6 +61,7 @@ proc format_flavours {pair} {
 }
 
 # what a batch must leave standing
+# a floor falls to the start's figure where the start already misses the guard
 set start_figures [figures]
 set hold_floor_ff [expr {min($hold_guard, [dict get $start_figures hold_ff])}]
 set hold_floor_ff_shift [expr {min($hold_guard, [dict get $start_figures hold_ff_shift])}]

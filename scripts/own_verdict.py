@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Verdict of one set of own checks for make signoff.
-
-A set of own checks passes when its last line says PASS. It is open, not failed, only when the one
-failing check is the idle-power script, the only failure that script printed is the leakage target,
-and signoff/pending holds a row for that target (the project's own key, such as
-own:leakage:wms_eco2). Anything else, including a log that cannot be read or parsed, fails.
-Exit 0 for PASS or OPEN, 1 for FAIL.
-"""
+"""Verdict of one set of own checks for make signoff."""
 import argparse
 import re
 import sys
@@ -28,6 +21,7 @@ def verdict(args):
     match = re.match(r"^own-checks-[\w-]+: FAIL (.+)$", last)
     if not match:
         return "FAIL", f"unparsed verdict line: {last}"
+    # only the leakage target may stay open, and only with its pending row
     failed = match.group(1).split()
     if failed != ["idle-power"]:
         return "FAIL", last

@@ -432,10 +432,33 @@ if {$stage eq "placed"} {
     }
     dict lappend lengths $clock $length
   }
+  # A spare flop is on no chain. It passes only with its clock on the net of its cluster's tie cell.
+  set spare_flops 0
   foreach inst $flops {
-    if {![dict exists $chain_of [plain [$inst getName]]]} {
-      fail "flop [plain [$inst getName]] is on no chain"
+    set name [plain [$inst getName]]
+    if {[dict exists $chain_of $name]} {
+      continue
     }
+    if {![string match spare_* $name]} {
+      fail "flop $name is on no chain"
+      continue
+    }
+    if {![regexp {^spare_([0-9]+)_} $name -> cluster]} {
+      fail "spare flop $name is on no chain and names no cluster"
+      continue
+    }
+    set tie [$block findInst spare_${cluster}_tie]
+    set tie_net NULL
+    if {$tie ne "NULL" && [$tie getFirstOutput] ne "NULL"} {
+      set tie_net [[$tie getFirstOutput] getNet]
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$tie_net ne "NULL" && $clock_net eq $tie_net} {
+      incr spare_flops
+      continue
+    }
+    set clock_name [expr {$clock_net eq "NULL" ? "open" : "on [plain [$clock_net getName]]"}]
+    fail "spare flop $name is on no chain and its CLK is $clock_name, not on the net of spare_${cluster}_tie"
   }
   dict for {clock chain_lengths} $lengths {
     set sorted [lsort -integer $chain_lengths]
@@ -444,7 +467,10 @@ if {$stage eq "placed"} {
     }
   }
   if {$failures == $scan_failures} {
-    pass "[llength $flops] scan flops on 9 chains, each on one clock: $lengths"
+    pass "[dict size $chain_of] scan flops on 9 chains, each on one clock: $lengths"
+  }
+  if {$spare_flops > 0} {
+    pass "$spare_flops spare flops on no chain, each with its CLK on its cluster's tie net"
   }
 
   # clock gate test enables

@@ -41,12 +41,15 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/g1150.mk
 include flow/vt_swap.mk
+include flow/spare.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/eco1.mk
 include scripts/g1150.mk
 include scripts/vt_swap.mk
+include scripts/spare_checks.mk
+include scripts/spare.mk
 
 .PHONY: all test model-test tables-check measure measure-self-test bench-signoff mutants-signoff \
         early ci ci-layout ci-eco1 clean
@@ -101,14 +104,20 @@ ci-eco1: eco1-bench-signoff eco1_bench_base
 ci-g1150: $(G1150_SRC)/design.json
 	$(SIGNOFF) run signoff/wms_1150.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-design
 
-# release 1.3's configurations and design descriptions
+# the swapped blocks' configurations and design descriptions
 .PHONY: ci-release13
 ci-release13: $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 	$(SIGNOFF) run signoff/wms_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/eco2-design
 	$(SIGNOFF) run signoff/wms_1150_eco1.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco1-design
 
+# the spare blocks' configurations and design descriptions
+.PHONY: ci-release14
+ci-release14: $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/eco3-design
+	$(SIGNOFF) run signoff/wms_1150_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco2-design
+
 # top-level targets of ci
-CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13
+CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14
 
 ci: $(CI_TARGETS)
 	@echo "ci: passed all $(words $(CI_TARGETS)) top-level targets ($(CI_TARGETS))"
@@ -148,46 +157,61 @@ own-checks: $(FLOW_BUILD)/final.gds
 	$(MAKE) idle-power POWER_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
-# every result from the sources to GDS, and sign-off of the two shipped blocks of release 1.3
-# The layouts of releases 1.0, 1.1 and 1.2 are built as before, the flavour swap runs on 1.1's and
-# 1.2's, and the two sign-off runs of the shipped blocks run side by side, each in its own folder with
-# half of the cores. The own scripts then run on both swapped layouts, two at a time, with the clock
-# comparison against the start layouts and the review's limiting paths.
+# every result from the sources to GDS, and sign-off of the two shipped blocks
+# The two sign-off runs go side by side, each in its own folder with half of the cores, then the own
+# scripts on both spare layouts, two at a time, with the clock comparison against release 1.3's
+# layouts, the review's limiting paths, and the failing cases of the spare check and the layout check.
 # Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other run
 # compares its figures with the rows there, so no two runs write the file.
 # A set of own checks is open, not failed, only where its leakage target alone failed and
 # signoff/pending lists it (scripts/own_verdict.py; make own-verdict-bad shows it failing).
-# At release 1.2 three runs side by side, on five cores each, ran out of the machine's 47 GB, so the
-# earlier configurations run from a target of their own (signoff-earlier), two and then one.
-SIGNOFF_CONFIGS := wms_eco2 wms_1150_eco1
-SIGNOFF_RECORD ?= wms_1150_eco1
+# Three runs side by side, on five cores each, ran out of the machine's 47 GB, so the earlier
+# configurations run from targets of their own (signoff-earlier, signoff-release13).
+SIGNOFF_CONFIGS := wms_eco3 wms_1150_eco2
+SIGNOFF_RECORD ?= wms_1150_eco2
 SIGNOFF_JOBS ?= 7
 # SIGNOFF_FLAGS adds options to both runs: the release passes --release, with SIGNOFF_RECORD=none
 SIGNOFF_FLAGS ?=
 
-signoff: $(ECO2_FLOW)/final.gds $(G1150_ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	$(MAKE) power-sources-check-release13 || status=1; \
+# $(call signoff_pair,CONFIGS)
+define signoff_pair
 	pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(1); do \
 	  record=$$([ "$$config" = "$(SIGNOFF_RECORD)" ] && echo --record); \
 	  $(SIGNOFF) run signoff/$$config.toml $$record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
 	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; \
-	$(MAKE) own-checks-eco2 > $(SIGNOFF_OUT)/own-checks-eco2.log 2>&1 & eco=$$!; \
-	$(MAKE) own-checks-g1150-eco1 > $(SIGNOFF_OUT)/own-checks-g1150-eco1.log 2>&1 & grade=$$!; \
+	for config in $(1); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done
+endef
+
+signoff: $(ECO3_FLOW)/final.gds $(G1150_ECO2_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) power-sources-check-release14 || status=1; \
+	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
+	$(MAKE) own-checks-eco3 > $(SIGNOFF_OUT)/own-checks-eco3.log 2>&1 & eco=$$!; \
+	$(MAKE) own-checks-g1150-eco2 > $(SIGNOFF_OUT)/own-checks-g1150-eco2.log 2>&1 & grade=$$!; \
 	wait $$eco; wait $$grade; \
-	$(PYTHON) scripts/own_verdict.py --name own-checks-eco2 --checks-log $(SIGNOFF_OUT)/own-checks-eco2.log \
-	  --power-log $(ECO2_POWER)/idle_power.txt --key own:leakage:wms_eco2 || status=1; \
-	$(PYTHON) scripts/own_verdict.py --name own-checks-g1150-eco1 --checks-log $(SIGNOFF_OUT)/own-checks-g1150-eco1.log \
-	  --power-log $(G1150_ECO1_POWER)/idle_power.txt --key own:leakage:wms_1150_eco1 || status=1; \
-	$(MAKE) clock-unchanged > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
-	$(MAKE) limiting-paths-release13 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
-	grep -h '^clock_unchanged:\|^limit:' $(SIGNOFF_OUT)/clock-unchanged.log $(SIGNOFF_OUT)/limiting-paths.log; \
+	$(PYTHON) scripts/own_verdict.py --name own-checks-eco3 --checks-log $(SIGNOFF_OUT)/own-checks-eco3.log \
+	  --power-log $(ECO3_POWER)/idle_power.txt --key leakage_wms_eco3 || status=1; \
+	$(PYTHON) scripts/own_verdict.py --name own-checks-g1150-eco2 --checks-log $(SIGNOFF_OUT)/own-checks-g1150-eco2.log \
+	  --power-log $(G1150_ECO2_POWER)/idle_power.txt --key leakage_wms_1150_eco2 || status=1; \
+	$(MAKE) clock-unchanged-release14 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release14 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(MAKE) spare-checks-bad > $(SIGNOFF_OUT)/spare-checks-bad.log 2>&1 || status=1; \
+	grep -h '^clock_unchanged:\|^limit:\|as it must$$' $(SIGNOFF_OUT)/clock-unchanged.log $(SIGNOFF_OUT)/limiting-paths.log \
+	  $(SIGNOFF_OUT)/spare-checks-bad.log; \
+	exit $$status
+
+# release 1.3's shipped configurations on their own layouts, side by side; neither writes runs/signoff.csv
+.PHONY: signoff-release13
+signoff-release13: $(ECO2_FLOW)/final.gds $(G1150_ECO1_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) power-sources-check-release13 || status=1; \
+	$(call signoff_pair,wms_eco2 wms_1150_eco1); \
 	exit $$status
 
 # the configurations of releases 1.0, 1.1 and 1.2 on their own layouts: two runs side by side, then the

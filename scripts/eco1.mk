@@ -81,7 +81,10 @@ reset_sim_one_cycle_base: $(CHECK_CELLS) $(CHECK_GATES) $(RESET_BENCH)
 # own checks
 # The list is that of own-checks, with the reset run in its one-cycle form on the patched sources and
 # on both of the ECO's netlists. The workload for idle power runs in the patched testbench.
-ECO1_CHECK_LIST = measure check_layout_final reset_sim_one_cycle scan_shift slvt_share clock_skew idle-power
+# the verdict lines name the layout whose checks they are; a spare layout adds the spare check
+ECO1_SET_NAME ?= own-checks-eco1
+ECO1_CHECK_LIST = measure check_layout_final reset_sim_one_cycle scan_shift slvt_share clock_skew idle-power \
+  $(ECO1_EXTRA_CHECKS)
 eco1_checks_make = $(call eco1_make,$(ECO1_CHECKS))
 eco1_check_measure = $(PYTHON) scripts/measure.py --rtl $(call source_folder,$(ECO1_RTL)) --work $(ECO1_CHECKS)/measure
 eco1_check_check_layout_final = $(eco1_checks_make) check_layout_final
@@ -90,20 +93,27 @@ eco1_check_reset_sim_one_cycle = $(eco1_checks_make) reset_sim_one_cycle RESET_N
 eco1_check_scan_shift = $(eco1_checks_make) scan_shift SCAN_NETLIST=$(ECO1_FLOW)/final.v
 eco1_check_slvt_share = $(eco1_checks_make) slvt_share SLVT_DESIGN=$(ECO1_FLOW)/final.def
 eco1_check_clock_skew = $(eco1_checks_make) clock_skew SKEW_STAGE=final
+eco1_check_spare_check = $(eco1_checks_make) spare-check SPARE_CHECK_DB=$(ECO1_FLOW)/final.odb \
+  SPARE_CHECK_DIR=$(ECO1_CHECKS)/spare
 eco1_check_idle-power = $(eco1_checks_make) idle-power POWER_NETLIST=$(ECO1_FLOW)/final.v \
   POWER_FILES='$$(POWER_NETLIST) $$(CHECK_CELLS) $$(CHECK_MODELS) $(ECO1_TB)/wms_tb.sv $(ECO1_TB)/wms_power.sv'
+
+# the clock check alone, for the comparison of a later layout with this one
+.PHONY: eco1-clock-skew
+eco1-clock-skew:
+	$(eco1_check_clock_skew)
 
 own-checks-eco1: eco1-layout eco1-sources
 	@mkdir -p $(ECO1_CHECKS)
 	@rm -f $(ECO1_CHECKS)/times.txt
 	@failed=""; \
 	$(foreach check,$(ECO1_CHECK_LIST), \
-	  echo "own-checks-eco1: $(check)"; \
+	  echo "$(ECO1_SET_NAME): $(check)"; \
 	  start=$$(date +%s); \
 	  $(eco1_check_$(check)) || failed="$$failed $(check)"; \
 	  echo "$(check) $$(( $$(date +%s) - start )) s" >> $(ECO1_CHECKS)/times.txt;) \
-	if [ -n "$$failed" ]; then echo "own-checks-eco1: FAIL$$failed"; exit 1; fi; \
-	echo "own-checks-eco1: PASS $(words $(ECO1_CHECK_LIST)) checks"
+	if [ -n "$$failed" ]; then echo "$(ECO1_SET_NAME): FAIL$$failed"; exit 1; fi; \
+	echo "$(ECO1_SET_NAME): PASS $(words $(ECO1_CHECK_LIST)) checks"
 
 # hand-off views of the ECO and their read-back
 eco1_handoff_make = $(call eco1_make,$(ECO1_HANDOFF)/work)

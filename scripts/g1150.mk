@@ -86,7 +86,10 @@ reset-sim-g1150-base: $(G1150_RESET_BENCH)
 # measurement bench counts cycles only, on a clock of its own. Clock skew is timed in the router,
 # because the flow's views mark the slvt cells dont_use as they load, which openroad refuses before
 # a design is linked.
-G1150_CHECK_LIST = measure check_layout_final reset_sim_one_cycle scan_shift slvt_share clock_skew idle-power
+# the verdict lines name the layout whose checks they are; a spare layout adds the spare check
+G1150_SET_NAME ?= own-checks-g1150
+G1150_CHECK_LIST = measure check_layout_final reset_sim_one_cycle scan_shift slvt_share clock_skew idle-power \
+  $(G1150_EXTRA_CHECKS)
 g1150_checks_make = $(call g1150_make,$(G1150_CHECKS))
 g1150_check_measure = $(PYTHON) scripts/measure.py --rtl $(call source_folder,$(ECO1_RTL)) --work $(G1150_CHECKS)/measure
 g1150_check_check_layout_final = $(g1150_checks_make) check_layout_final
@@ -95,21 +98,28 @@ g1150_check_reset_sim_one_cycle = $(g1150_checks_make) reset_sim_one_cycle RESET
 g1150_check_scan_shift = $(g1150_checks_make) scan_shift SCAN_NETLIST=$(G1150_FLOW)/final.v
 g1150_check_slvt_share = $(g1150_checks_make) slvt_share SLVT_DESIGN=$(G1150_FLOW)/final.def
 g1150_check_clock_skew = $(g1150_checks_make) clock_skew SKEW_STAGE=final SKEW_TIMER='$(PNR)'
+g1150_check_spare_check = $(g1150_checks_make) spare-check SPARE_CHECK_DB=$(G1150_FLOW)/final.odb \
+  SPARE_CHECK_DIR=$(G1150_CHECKS)/spare
 g1150_check_idle-power = $(g1150_checks_make) idle-power POWER_NETLIST=$(G1150_FLOW)/final.v \
   POWER_FILES='$$(POWER_NETLIST) $$(CHECK_CELLS) $$(CHECK_MODELS) $(ECO1_TB)/wms_tb.sv $(ECO1_TB)/wms_power.sv \
   +period_ns=$(G1150_PERIOD_NS)'
+
+# the clock check alone, for the comparison of a later layout with this one
+.PHONY: g1150-clock-skew
+g1150-clock-skew:
+	$(g1150_check_clock_skew)
 
 own-checks-g1150: g1150-layout g1150-sources $(G1150_RESET_BENCH)
 	@mkdir -p $(G1150_CHECKS)
 	@rm -f $(G1150_CHECKS)/times.txt
 	@failed=""; \
 	$(foreach check,$(G1150_CHECK_LIST), \
-	  echo "own-checks-g1150: $(check)"; \
+	  echo "$(G1150_SET_NAME): $(check)"; \
 	  start=$$(date +%s); \
 	  $(g1150_check_$(check)) || failed="$$failed $(check)"; \
 	  echo "$(check) $$(( $$(date +%s) - start )) s" >> $(G1150_CHECKS)/times.txt;) \
-	if [ -n "$$failed" ]; then echo "own-checks-g1150: FAIL$$failed"; exit 1; fi; \
-	echo "own-checks-g1150: PASS $(words $(G1150_CHECK_LIST)) checks"
+	if [ -n "$$failed" ]; then echo "$(G1150_SET_NAME): FAIL$$failed"; exit 1; fi; \
+	echo "$(G1150_SET_NAME): PASS $(words $(G1150_CHECK_LIST)) checks"
 
 # hand-off views of the grade and their read-back
 g1150_handoff_make = $(call g1150_make,$(G1150_HANDOFF)/work)

@@ -62,7 +62,7 @@ power-sources-check-g1150: g1150-gds
 	$(PYTHON) scripts/power_sources.py $(G1150_FLOW)/final.def $(G1150_DIR)/power/wms_power.toml
 	diff -q $(G1150_DIR)/power/wms_power.toml signoff/wms_power.toml
 
-# release 1.3: the swapped layouts keep the grid, so both give the same file
+# the swapped layouts keep the grid, so both give the same file
 .PHONY: power-sources-check-release13
 power-sources-check-release13: $(ECO2_FLOW)/final.odb $(G1150_ECO1_FLOW)/final.odb
 	@mkdir -p $(ECO2_DIR)/power_sources $(G1150_ECO1_DIR)/power_sources
@@ -70,3 +70,12 @@ power-sources-check-release13: $(ECO2_FLOW)/final.odb $(G1150_ECO1_FLOW)/final.o
 	diff -q $(ECO2_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
 	$(PYTHON) scripts/power_sources.py $(G1150_ECO1_FLOW)/final.def $(G1150_ECO1_DIR)/power_sources/wms_power.toml
 	diff -q $(G1150_ECO1_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
+
+# the spare layouts keep the grid too
+.PHONY: power-sources-check-release14
+power-sources-check-release14: $(ECO3_FLOW)/final.odb $(G1150_ECO2_FLOW)/final.odb
+	@mkdir -p $(ECO3_DIR)/power_sources $(G1150_ECO2_DIR)/power_sources
+	$(PYTHON) scripts/power_sources.py $(ECO3_FLOW)/final.def $(ECO3_DIR)/power_sources/wms_power.toml
+	diff -q $(ECO3_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
+	$(PYTHON) scripts/power_sources.py $(G1150_ECO2_FLOW)/final.def $(G1150_ECO2_DIR)/power_sources/wms_power.toml
+	diff -q $(G1150_ECO2_DIR)/power_sources/wms_power.toml signoff/wms_power.toml

@@ -20,10 +20,11 @@ G1150_ECO1_LEAKAGE_MAX_MW ?= 0.2818
 
 RELEASE13_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 eco2_make = $(MAKE) --no-print-directory -f $(RELEASE13_MAKEFILE) RELEASE13_INNER=1 HANDOFF_NAME=handoff \
-  ECO1_FLOW=$(ECO2_FLOW) ECO1_CHECKS=$(ECO2_CHECKS) ECO1_POWER=$(ECO2_POWER) ECO1_HANDOFF=$(ECO2_HANDOFF)
+  ECO1_FLOW=$(ECO2_FLOW) ECO1_CHECKS=$(ECO2_CHECKS) ECO1_POWER=$(ECO2_POWER) ECO1_HANDOFF=$(ECO2_HANDOFF) \
+  ECO1_SET_NAME=own-checks-eco2
 g1150_eco1_make = $(MAKE) --no-print-directory -f $(RELEASE13_MAKEFILE) RELEASE13_INNER=1 HANDOFF_NAME=handoff \
   G1150_FLOW=$(G1150_ECO1_FLOW) G1150_CHECKS=$(G1150_ECO1_CHECKS) G1150_POWER=$(G1150_ECO1_POWER) \
-  G1150_HANDOFF=$(G1150_ECO1_HANDOFF)
+  G1150_HANDOFF=$(G1150_ECO1_HANDOFF) G1150_SET_NAME=own-checks-g1150-eco1
 
 .PHONY: own-checks-eco2 own-checks-g1150-eco1 handoff-eco2 handoff-check-eco2 pin-order-eco2 \
         handoff-g1150-eco1 handoff-check-g1150-eco1 pin-order-g1150-eco1 leakage-limit-bad \
@@ -136,7 +137,7 @@ pin-order-g1150-eco1-bad:
 # make signoff's verdict of each set of own checks (scripts/own_verdict.py): open only where the
 # leakage target alone failed and signoff/pending lists it. One case must read OPEN and four FAIL.
 OWN_VERDICT_CASES := tests/cases/own_verdict
-own_verdict = $(PYTHON) scripts/own_verdict.py --name case --key own:leakage:wms_eco2
+own_verdict = $(PYTHON) scripts/own_verdict.py --name case --key leakage_wms_eco3
 
 .PHONY: own-verdict-bad
 own-verdict-bad:

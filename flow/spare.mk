@@ -47,7 +47,7 @@ define spare_stage
 	  SPARE_REACH_UM=$(SPARE_REACH_UM) SPARE_CRITICAL_PS=$(SPARE_CRITICAL_PS) SPARE_KEEPOUT_UM=$(SPARE_KEEPOUT_UM) \
 	  SPARE_M2_MARGIN_UM=$(SPARE_M2_MARGIN_UM))
 	$(call spare_session,$(2),$(3),$(4),$(5),spare_route.tcl,spare_route.log,SPARE_PLACED_DEF=$(abspath $(2)/spare_placed.def) \
-	  SPARE_CRITICAL_NETS=$(abspath $(2)/spare_critical_nets.txt) SPARE_WIRE_GAP_UM=$(SPARE_WIRE_GAP_UM))
+	  SPARE_HELD_NETS=$(abspath $(2)/spare_held_nets.txt) SPARE_WIRE_GAP_UM=$(SPARE_WIRE_GAP_UM))
 	$(PYTHON) $(FLOW_DIR)/spare_splice.py take --routed $(2)/spare_route.def \
 	  --count $$(( $$(wc -l < $(2)/spare_points.csv) - 1 )) --out $(2)/spare_ties.txt
 	$(call spare_session,$(2),$(3),$(4),$(5),spare_finish.tcl,spare_finish.log,SPARE_TIE_WIRES=$(abspath $(2)/spare_ties.txt))
@@ -84,3 +84,15 @@ $(G1150_ECO2_FLOW)/final.gds: $(G1150_ECO2_FLOW)/final.odb $(call stamp,spare_g1
 g1150-eco2: $(G1150_ECO2_FLOW)/final.odb
 g1150-eco2-gds: $(G1150_ECO2_FLOW)/final.gds
 endif
+
+# pictures of both spare layouts with their clusters (doc/images/wms_eco3_spares.png is a copy of the first)
+# $(call spare_image_run,RESULTS,PICTURE)
+define spare_image_run
+	$(KLAYOUT) -zz -rd def_file=$(1)/final.def -rd png_file=$(1)/$(2) \
+	  -rd image_width=800 -rd lef_files="$(VT_IMAGE_LEFS)" -r $(FLOW_DIR)/spare_image.py
+endef
+
+.PHONY: spare-image
+spare-image: $(ECO3_FLOW)/final.odb $(G1150_ECO2_FLOW)/final.odb $(FLOW_DIR)/spare_image.py
+	$(call spare_image_run,$(ECO3_FLOW),wms_eco3_spares.png)
+	$(call spare_image_run,$(G1150_ECO2_FLOW),wms_1150_eco2_spares.png)

@@ -154,11 +154,23 @@ foreach net $critical_nets {
     add_box near_critical [$box xMin] [$box yMin] [$box xMax] [$box yMax] $keepout
   }
 }
-set out [open $results_dir/spare_critical_nets.txt w]
-foreach net $critical_nets {
+# the tie wires keep clear of these nets and of the clock network's, whose skew and insertion delay
+# must not move
+class_cells
+set clock_nets [lmap port {clk pclk} {[$block findBTerm $port] getNet}]
+foreach name [dict keys $clock_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend clock_nets [$iterm getNet]
+    }
+  }
+}
+set out [open $results_dir/spare_held_nets.txt w]
+foreach net [lsort -unique [concat $critical_nets $clock_nets]] {
   puts $out [$net getName]
 }
 close $out
+note "clock network: [llength $clock_nets] nets, whose wires the tie nets keep clear of too"
 note "critical nets: [llength $critical_nets] nets on paths within $critical_window ps of the worst setup slack\
   ($worst_setup ps), $shape_count wire shapes on M1 to M3 and their cells kept [um $keepout] um from any spare"
 

@@ -15,11 +15,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(SPARE_PLACED_DEF)
 set block [ord::get_db_block]
 
-# nets near the worst setup slack, whose wires on M2 and M3 the tie nets keep clear of
-set critical [dict create]
-set input [open $::env(SPARE_CRITICAL_NETS)]
+# nets near the worst setup slack and the clock network's, whose wires on M2 and M3 the tie nets keep
+# clear of
+set held_nets [dict create]
+set input [open $::env(SPARE_HELD_NETS)]
 while {[gets $input name] >= 0} {
-  dict set critical $name 1
+  dict set held_nets $name 1
 }
 close $input
 set gap [expr {round($::env(SPARE_WIRE_GAP_UM) * [$block getDbUnitsPerMicron])}]
@@ -51,7 +52,7 @@ foreach net [$block getNets] {
     } else {
       set layer [$shape getTechLayer]
       odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      if {[dict exists $critical [$net getName]] && [$layer getName] in {M2 M3}} {
+      if {[dict exists $held_nets [$net getName]] && [$layer getName] in {M2 M3}} {
         lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $gap}] \
           [expr {[$shape yMin] - $gap}] [expr {[$shape xMax] + $gap}] [expr {[$shape yMax] + $gap}]]
       }
@@ -65,7 +66,7 @@ foreach net [$block getNets] {
   incr held
 }
 puts "spare_route: $held nets held as special wires, [llength $tie_nets] tie nets to route,\
-  [llength $obstructions] obstructions beside the wires of [dict size $critical] nets near the worst setup slack"
+  [llength $obstructions] obstructions beside the wires of [dict size $held_nets] nets near the worst setup slack and of the clock network"
 
 # tie nets on M2 and M3
 set_routing_layers -signal M2-M3

@@ -86,6 +86,26 @@ clock-unchanged-release14:
 	@$(call clock_compare,$(ECO2_CHECKS)/skew/clock_skew.log,$(ECO3_CHECKS)/skew/clock_skew.log)
 	@$(call clock_compare,$(G1150_ECO1_CHECKS)/skew/clock_skew.log,$(G1150_ECO2_CHECKS)/skew/clock_skew.log)
 
+# A verdict with one figure changed must fail the comparison.
+clock-unchanged-release14-bad:
+	@mkdir -p $(ECO3_DIR)/clock_bad
+	@sed -E 's/(insertion delay clk SS [0-9.]+-)([0-9.]+)/\1999.9/' $(ECO3_CHECKS)/skew/clock_skew.log \
+	  > $(ECO3_DIR)/clock_bad/clock_skew.log
+	@if ( $(call clock_compare,$(ECO2_CHECKS)/skew/clock_skew.log,$(ECO3_DIR)/clock_bad/clock_skew.log) ) \
+	    > $(ECO3_DIR)/clock_bad/check.log 2>&1; then \
+	  cat $(ECO3_DIR)/clock_bad/check.log; echo "clock_unchanged passed a changed insertion delay"; exit 1; \
+	fi
+	@tail -n 1 $(ECO3_DIR)/clock_bad/check.log
+	@echo "clock_unchanged failed on a changed insertion delay, as it must"
+
+# pin order: a copy of each spare block's order with two ports traded must fail
+.PHONY: pin-order-eco3-bad pin-order-g1150-eco2-bad
+pin-order-eco3-bad:
+	+$(eco3_make) pin-order-eco1-bad
+
+pin-order-g1150-eco2-bad:
+	+$(g1150_eco2_make) pin-order-g1150-bad
+
 # the review's limiting paths (R13, R14) on both spare layouts
 limiting-paths-release14:
 	$(MAKE) --no-print-directory limiting-paths LIMIT_LAYOUT=$(ECO3_FLOW) LIMIT_SDC=constraints/wms_func.sdc \

@@ -65,14 +65,15 @@ handoff: handoff-eco2 handoff-g1150-eco1
 handoff-check: handoff-check-eco2 pin-order-eco2 handoff-check-g1150-eco1 pin-order-g1150-eco1
 endif
 
-# The leakage target must fail on the start layout: the swapped block's own workload activity (its
-# cells keep their names) is given to the power analysis of the start layout.
+# The leakage target must fail on the layout before the swap: the shipped block's own workload
+# activity (its cells keep their names) is given to the power analysis of that layout.
+LEAKAGE_BAD_POWER ?= $(ECO3_POWER)
 leakage-limit-bad:
-	@for file in $(ECO2_POWER)/reference.log $(ECO2_POWER)/busy.saif $(ECO2_POWER)/idle.saif; do \
-	  test -f $$file || { echo "$$file is missing, run make own-checks-eco2 first"; exit 1; }; \
+	@for file in $(LEAKAGE_BAD_POWER)/reference.log $(LEAKAGE_BAD_POWER)/busy.saif $(LEAKAGE_BAD_POWER)/idle.saif; do \
+	  test -f $$file || { echo "$$file is missing, run the shipped block's own checks first"; exit 1; }; \
 	done
 	@mkdir -p $(ECO2_DIR)/leakage_bad
-	@if $(MAKE) --no-print-directory idle-power-again POWER_DIR=$(ECO2_POWER) POWER_NETLIST=$(ECO1_FLOW)/final.v \
+	@if $(MAKE) --no-print-directory idle-power-again POWER_DIR=$(LEAKAGE_BAD_POWER) POWER_NETLIST=$(ECO1_FLOW)/final.v \
 	    POWER_AGAIN_DIR=$(ECO2_DIR)/leakage_bad POWER_LEAKAGE_MAX_MW=$(ECO2_LEAKAGE_MAX_MW) \
 	    > $(ECO2_DIR)/leakage_bad/check.log 2>&1; then \
 	  tail -n 5 $(ECO2_DIR)/leakage_bad/check.log; echo "idle_power passed the start layout's leakage"; exit 1; \

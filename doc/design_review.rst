@@ -10,7 +10,8 @@ from a probe of the testbench, all after the RTL freeze. R9 and R10 came from th
 release 1.1, the functional ECO on the layout of release 1.0 that fixes R8. R11 to R14 came from the
 review of the plan for release 1.2, the 1.15 GHz grade of release 1.1's RTL. T1 and T2 came from the
 review of the plan for release 1.3, the leakage recovery of both shipped blocks by a change of
-threshold-voltage flavour. No target was relaxed to fix a finding.
+threshold-voltage flavour. U1 to U4 came from the review of the plan for release 1.4, the spare cells of
+both shipped blocks. No target was relaxed to fix a finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -253,3 +254,44 @@ built or run, the row says "not run yet".
      - The idle-power script on both swapped layouts in their own checks, its failing case on the start
        layout (``make leakage-limit-bad``), and its figures in the release record (runs vt-first,
        vt-swap-1 and release-1.3).
+   * - U1
+     - The layout check fails every flip-flop that no scan chain reaches. With about 50 clusters of two
+       flip-flops, about 100 spare flip-flops fail it on each block, and the own verdict allows an open
+       result only when the leakage target is the sole failure, so ``make signoff`` exits 1. The same
+       check fails unless the database's signal layers are M2 to M7, which a stage that routes the tie
+       nets on M1 to M3 and saves that setting breaks.
+     - high
+     - The layout check passes a flip-flop on no chain only when it is named ``spare_*`` and its clock
+       pin is on its cluster's tie net, and it keeps failing every other. The tie nets are routed on M2
+       and M3, and the database keeps the signal layers M2 to M7.
+     - The layout check on both spare layouts, and its failing case with an untied spare flip-flop (runs
+       spare-1 and release-1.4, not run yet).
+   * - U2
+     - Sign-off's frozen check fails an ``except`` pattern that matches no change. Only the spare
+       flip-flops show as changes (an added register in the logic, an added sink in the clock tree). The
+       spare gates and tie cells show in no frozen item, because a tie cell has no inputs and the
+       placement item compares start cells only, so ``except`` entries for them fail the check.
+     - medium
+     - One ``except`` entry, ``spare_*``, with its reason, in ``[frozen]`` of ``wms_eco3`` and
+       ``wms_1150_eco2``. The spare gates and tie cells are held by the exact ``cells_added`` goal and
+       the spare check.
+     - The frozen check of ``wms_eco3`` and ``wms_1150_eco2``, and the spare check (runs spare-1 and
+       release-1.4, not run yet).
+   * - U3
+     - The cluster was counted as 16 cells where its list holds 15 (two INV, one BUF, two NAND2, two
+       NOR2, AND2, OR2, XOR2, AOI22, OAI21, two ``SDFHx1`` and TIELO, 6.05 um of row at the smallest
+       drives). At 50 clusters ``cells_added`` reads 750, not 800, so an exact goal fails.
+     - low
+     - The cluster has 15 cells, and the goal ``cells_added`` is exactly 15 times the cluster count.
+     - The frozen figure ``cells_added`` of both configurations and the spare check's count of cells
+       (runs spare-1 and release-1.4, not run yet).
+   * - U4
+     - A cluster leaks about 22 nW at SS with its inputs low, not a few nW: ``SDFHx1`` 4.0 nW, OR2 2.5,
+       BUF 2.2, AND2 2.1, XOR2 about 2, AOI22 1.2, OAI21 0.95, INV 0.71, NAND2 0.59 and NOR2 0.45. At 50
+       clusters that is about 1.1 uW, and the 1.06 GHz block's open leakage miss grows from 6.4 to about
+       7.5 uW.
+     - low
+     - The specification's budget states 22 nW a cluster. The grade's leakage target still holds (an
+       estimated 0.2771 against 0.2818 mW), and the 1.06 GHz block's pending row, ``leakage_wms_eco3``,
+       carries the new figure.
+     - The idle-power script on both spare layouts (runs spare-1 and release-1.4, not run yet).

@@ -7,10 +7,12 @@ and ordering rules are those of the Thamesbank-WMS interface document. These not
 over with the block, the figures measured on the final layout, and what the encoder core must supply
 around it. Each figure names the run that measured it; the runs are recorded in ``runs/``.
 
-Since release 1.3 the block is delivered as ``wms_eco2``: release 1.1's routed block with the flavour
-of 8,766 standard cells changed to lower its leakage, and nothing else (section Release 1.3). Figures
-that the swap cannot change, those of pins, outline, placement, clock tree and logic, are given below with
-the run of release 1.1 or earlier that measured them; timing and power are release 1.3's.
+Since release 1.4 the block is delivered as ``wms_eco3``: release 1.3's block ``wms_eco2`` with 50
+clusters of spare cells added in its fill space, and nothing else (section Release 1.4: spare cells).
+``wms_eco2`` is release 1.1's routed block with the flavour of 8,766 standard cells changed to lower its
+leakage, and nothing else (section Release 1.3). Figures that the swap cannot change, those of pins,
+outline, placement, clock tree and logic, are given below with the run of release 1.1 or earlier that
+measured them; timing and power are those measured on release 1.3's blocks.
 
 Release 1.1 is a functional ECO on the routed database of release 1.0 that
 changes only the resets (section Resets). The ECO adds 17 cells, removes 15, moves none and leaves the
@@ -91,16 +93,43 @@ models of release 1.3 differ from release 1.1's and 1.2's only by the slower cel
 an encoder core that has closed its timing against the views of release 1.1 or 1.2 must time again with
 those of release 1.3.
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 adds spare cells to both blocks of release 1.3, so that a functional fix found after
+tape-out can be made by a later release in the metal layers alone. The blocks are ``wms_eco3`` (1.06 GHz,
+from ``wms_eco2``) and ``wms_1150_eco2`` (1.15 GHz, from ``wms_1150_eco1``), and their views replace
+those of release 1.3 one for one.
+
+Each block gains 50 clusters of 15 RVT cells, 750 cells in all. They take sites that filler and decap
+cells held, and the space left beside them is filled again. A cluster holds small gates, two scan
+flip-flops and a TIELO cell. Its tie net (``spare_<c>_lo``) holds every input of the cluster low, the
+flip-flops' clock pins included, and every output is left open. The 50 tie nets are routed on M2 and
+M3. Apart from the fill cells at the spare sites, no cell of release 1.3 is removed, moved or resized,
+and no pin, clock net or existing wire is changed. The specification gives the cluster, the names and the
+spread in its section Spare cells.
+
+For the encoder core the views change as follows. The pins, pin order, outline and port budgets are
+those of release 1.3, and the LEF abstract, the timing models and the constraints have the same form.
+The GDS and the netlist carry the spares and their tie nets. The timing models gain no arcs, since the
+spares' outputs are open. The spares need nothing from the encoder core.
+
+A later release that puts spares to use will change only the wires and vias of the signal layers, and
+every cell will keep its master and its place. That block will be shipped with a new set of views, which
+replaces the earlier set as a whole.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.3's blocks into ``build/eco2/handoff/`` (1.06 GHz) and
-``build/g1150/eco1/handoff/`` (1.15 GHz) from the swapped databases, and those of release 1.1 and of
-release 1.2's grade into ``build/eco1/handoff/`` and ``build/g1150/handoff/``. ``make handoff-check`` reads
-all four sets back and checks that each pin order equals that of release 1.0, which ``make
-handoff-1.0`` writes into ``build/handoff/``. The sets have the same files, and each file belongs to its
-own block only; the GDS of a release 1.3 block holds the cells of every flavour it uses. None of them
-is committed.
+``make handoff`` writes the views of release 1.4's blocks into ``build/eco3/handoff/`` (1.06 GHz) and
+``build/g1150/eco2/handoff/`` (1.15 GHz) from the spare databases, those of release 1.3's blocks into
+``build/eco2/handoff/`` and ``build/g1150/eco1/handoff/`` from the swapped databases, and those of
+release 1.1 and of release 1.2's grade into ``build/eco1/handoff/`` and ``build/g1150/handoff/``. ``make
+handoff-check`` reads all six sets back and checks that each pin order equals that of release 1.0, which
+``make handoff-1.0`` writes into ``build/handoff/``. The sets have the same files, and each file belongs
+to its own block only; the GDS of a release 1.3 or 1.4 block holds the cells of every flavour it uses.
+Release 1.4's sets also hold the list of spares, which the check compares with the final database. None
+of them is committed.
 
 =========================== ================================================================================
 File                        Content
@@ -114,7 +143,20 @@ File                        Content
 ``wms.SS.spef``, TT, FF     Parasitics of the SS, TT and FF extraction corners
 ``wms.func.SS.sdc`` etc.    Standalone constraints for each mode (``func``, ``shift``) and corner (SS, FF)
 ``wms.pin_order.csv``       Every port with its direction, edge, layer and centre, in order along each edge
+``wms.spares.csv``          Release 1.4 only: every spare cell with its master, place and tie net
 =========================== ================================================================================
+
+The list of spares has one row for each spare cell, the tie cells included:
+
+====================== =========================================================================
+Column                 Content
+====================== =========================================================================
+``instance``           Instance name, ``spare_<c>_<cell>`` with ``<c>`` the cluster's number
+``master``             Cell master, an RVT cell (``_ASAP7_75t_R``)
+``x_um``, ``y_um``     Lower-left corner of the placed cell from the block's origin, in um
+``orient``             Orientation, ``R0`` or ``MX`` (DEF ``N`` or ``FS``)
+``tie_net``            The cluster's tie net, ``spare_<c>_lo``
+====================== =========================================================================
 
 The kit has one set of RC rules for every corner, so the three SPEF files hold the same parasitics. The
 SDC files state every port budget as a number. Each delay is the budget of the table under Port timing
@@ -309,11 +351,12 @@ Port           Direction Width   Function
 ``scan_out``   out       9       Chain outputs
 ============== ========= ======= =================================================================
 
-Every flip-flop is a scan flip-flop on one of nine chains. Chains 0 to 7 hold the ``clk`` flip-flops
-(1,482 in chain 0 and 1,483 in each of the others) and chain 8 the 101 ``pclk`` flip-flops. No chain
-crosses a clock domain, and each stage inverts the shifted data, so a chain's output is the inverse of
-its input after an odd number of stages. In shift, both clocks run at 100 MHz from the tester with
-``scan_en`` and ``test_mode`` high. In functional operation both must be held low. The constraints cover
+Every flip-flop of the logic is a scan flip-flop on one of nine chains. Chains 0 to 7 hold the ``clk``
+flip-flops (1,482 in chain 0 and 1,483 in each of the others) and chain 8 the 101 ``pclk`` flip-flops. No
+chain crosses a clock domain, and each stage inverts the shifted data, so a chain's output is the inverse
+of its input after an odd number of stages. The 100 spare flip-flops of release 1.4 are on no chain, so
+scan does not test them. In shift, both clocks run at 100 MHz from the tester with ``scan_en`` and
+``test_mode`` high. In functional operation both must be held low. The constraints cover
 these two modes only.
 
 Figures handed over

@@ -403,6 +403,108 @@ guard for 0.0021 mW and still misses the target. In the flow's timing both block
 or more at SS and their hold at FF, and the worst slew is the same before and after: 0.850 of its limit
 on cells and 0.899 on macro inputs on the 1.06 GHz block, 0.823 and 0.870 on the grade.
 
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to both shipped blocks of release 1.3, so that a functional fix found after
+tape-out can be made in the metal layers alone. The 1.06 GHz block becomes configuration ``wms_eco3``
+(from ``wms_eco2``) and the 1.15 GHz grade ``wms_1150_eco2`` (from ``wms_1150_eco1``). The spares are
+added by an ECO on each routed database that takes only filler and decap sites, moves no cell and changes
+no existing wire, so the signed-off placement, clock tree and timing of release 1.3 stand. Releases 1.0
+to 1.3 stay as they are.
+
+The spares are placed in clusters. A cluster holds 15 RVT cells at small drives, about 6.05 um of row,
+and ``<c>`` in its names is the cluster's number, counted from 0:
+
+========================= ===== =========================================== ==================================
+Master                    Cells Instances                                   Inputs tied low
+========================= ===== =========================================== ==================================
+``INVx1_ASAP7_75t_R``     2     ``spare_<c>_inv0``, ``spare_<c>_inv1``      2
+``BUFx2_ASAP7_75t_R``     1     ``spare_<c>_buf``                           1
+``NAND2xp33_ASAP7_75t_R`` 2     ``spare_<c>_nand0``, ``spare_<c>_nand1``    4
+``NOR2xp33_ASAP7_75t_R``  2     ``spare_<c>_nor0``, ``spare_<c>_nor1``      4
+``AND2x2_ASAP7_75t_R``    1     ``spare_<c>_and``                           2
+``OR2x2_ASAP7_75t_R``     1     ``spare_<c>_or``                            2
+``XOR2xp5_ASAP7_75t_R``   1     ``spare_<c>_xor``                           2
+``AOI22xp33_ASAP7_75t_R`` 1     ``spare_<c>_aoi22``                         4
+``OAI21xp33_ASAP7_75t_R`` 1     ``spare_<c>_oai21``                         3
+``SDFHx1_ASAP7_75t_R``    2     ``spare_<c>_ff0``, ``spare_<c>_ff1``        8 (``CLK``, ``D``, ``SE``, ``SI``)
+``TIELOx1_ASAP7_75t_R``   1     ``spare_<c>_tie`` (drives ``spare_<c>_lo``) none
+Cluster                   15                                                32
+========================= ===== =========================================== ==================================
+
+Every input of a cluster, the flip-flops' clock pins included, is on the cluster's tie net
+``spare_<c>_lo``, and every output is left open. The spares are dont_touch, and none is on a scan chain
+or a clock net.
+
+The spares are RVT because a metal-only change cannot change a cell's flavour. The implant is a base
+layer, so the flavour is fixed when the spares are placed. RVT leaks least, and the leakage of the spares
+counts in all eight copies of the engine.
+
+The spare flip-flops' clock pins are tied low because the spares enter a routed block. A flip-flop joined
+now to a leaf net of the clock tree would reroute that net and change its skew and insertion delay. With
+its clock, data, scan-in and scan-enable pins low, a spare flip-flop never switches and draws no clock
+power.
+
+Spread. Every register must lie within 30 um of a spare flip-flop, measured in a straight line between
+the cell centres. The register regions of the controller (``u_ctrl``), the setup unit (``u_shear``) and
+the APB registers (``u_apb``), where fixes are likeliest, have a cluster every 20 um. This gives about 50
+clusters on each block.
+
+The spare stage chooses the points before it places anything. Each 20 um square of the core that holds
+four or more registers of those three units gets a point at their centroid. The registers still farther
+than 25 um from every point are then covered greedily from a 2.5 um grid of candidate points outside the
+macros. Planning at 25 um leaves 5 um for the cells' offset from the point.
+
+Placement. A cluster's cells take filler and decap sites within a few rows of the cluster's point. The
+fill cells at those sites are removed first and every start instance is locked, so that legalization uses
+free sites only. The sites left beside the spares are filled again. New tie wires couple to their
+neighbours, and the grade's setup slack at sign-off is small (+2.4 ps in release 1.3), so no cluster is
+placed in a site beside a net on a path within 10 ps of the block's worst setup slack. The stage takes
+those nets from the slack at their pins in its own timing, in both modes, and keeps every spare 0.3 um
+from their wires on M1 to M3 and from their cells. A spare also takes no site under another net's wire on
+M1 or M2, since the router cannot move that wire to reach the spare's pins, and a spare flip-flop, which
+has M2 shapes of its own, keeps 0.1 um from such wires. The cells are placed largest first, each in the
+free site nearest the point within four rows and 4 um. Where a whole cluster does not fit there, the
+point moves by up to 6 um, and where it still does not fit, the reach doubles and then triples.
+
+Tie nets. The tie nets are routed on M2 and M3 with the wires of every other net held, because the router
+otherwise moves neighbouring wires and clock trunks in an ECO. In a separate routing session the wires of
+every other net are made special wires, which the router leaves in place, and the tie nets are routed.
+Obstructions 0.1 um wide on M2 and M3 beside the wires of the nets near the worst setup slack keep the
+tie wires away from them during that route, and are removed before the route is checked.
+Only the tie nets' wiring is then taken back into the database. The database keeps the signal layers M2
+to M7, which the layout check requires (review U1). A new GDS is merged with the cell views of every
+flavour that the layout uses.
+
+Use in a metal-only ECO. A later ECO may change only the wires and vias of the signal layers. Every
+instance keeps its master and its place, which sign-off's frozen item ``base_layers`` holds. A spare gate
+joins the logic when the ECO takes the inputs it needs off the tie net and wires them and its output to
+the nets of the fix. A spare flip-flop joins in the same way, and its clock pin is moved from the tie net
+to the nearest leaf net of the gated clock that the fix's logic runs on. The ECO must then time it for
+hold and skew, because the new sink loads that leaf net and moves the clock arrival at its other sinks. A
+spare flip-flop is on no scan chain, so it is not tested by scan and its state cannot be observed by
+shift.
+
+Budgets. A cluster has exactly 15 cells, so the goal ``cells_added`` of both configurations is exactly 15
+times the cluster count, and ``nets_rerouted`` is exactly the number of tie nets, one a cluster.
+``cells_moved``, ``cells_removed`` and ``cells_resized`` stay 0. The frozen items keep ports, pins, pin
+order, outline, placement, clock tree and logic, with one ``except`` entry, ``spare_*``, because the
+spare flip-flops show as added registers in the logic and added sinks in the clock tree. The spare gates
+and tie cells show in no frozen item and are held by the ``cells_added`` goal and the spare check. A
+cluster leaks about 22 nW at SS with its inputs low, about 1.1 uW for 50 clusters. That keeps the grade
+within its leakage target and adds to the 1.06 GHz block's open leakage miss, whose pending row carries
+the new figure. Every other target must hold unchanged on both spare layouts, with setup at SS and hold at FF
+within 1 ps of release 1.3's sign-off figures or better.
+
+Checks. The spare check fails a layout unless every cluster is complete, every spare input is on its tie
+net and every output is open, no spare is on a chain or clock net, and every register lies within 30 um
+of a spare flip-flop. The layout check passes a flip-flop on no chain only when it is named ``spare_*``
+and its clock pin is on its cluster's tie net.
+
+The measured outcome is recorded in the run record of the spare stage (run spare-1) and in the release
+record (run release-1.4).
+
 Verification
 ------------
 

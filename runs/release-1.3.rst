@@ -132,6 +132,9 @@ Own scripts
     own_verdict: OPEN own-checks-eco2: standard-cell leakage in the idle window is 0.2555 mW, above 0.2491 mW; listed in signoff/pending as own:leakage:wms_eco2
     own_verdict: PASS own-checks-g1150-eco1: own-checks-g1150: PASS 7 checks
 
+The key that the first line prints, ``own:leakage:wms_eco2``, was renamed ``leakage_wms_eco3`` in
+release 1.4.
+
 =========================================== ============================ ============================
 Own script                                  1.06 GHz block               1.15 GHz grade
 =========================================== ============================ ============================
@@ -234,7 +237,7 @@ Not done or not run
 
 - ``make signoff-earlier`` (``wms``, ``wms_eco1``, ``wms_1150``): not run; their layouts are byte for
   byte those of runs release-1.1 and release-1.2, where they passed.
-- The 1.06 GHz block's leakage target is not met (``own:leakage:wms_eco2`` in ``signoff/pending``).
+- The 1.06 GHz block's leakage target is not met (``own:leakage:wms_eco2`` in ``signoff/pending`` then, ``leakage_wms_eco3`` from release 1.4).
 - The hand-off's failing cases of the swapped blocks reuse those of release 1.1 and the grade (same
   scripts); no case of their own was run for the two new hand-off folders beyond the pin order.
 

@@ -116,7 +116,7 @@ take below the guard.
    0.2534 mW (0.750 of the start), RVT 0.1048 and LVT 0.1485 mW. Not adopted: it gives up the guard for
    0.0021 mW and still misses the target by 0.0043 mW.
 
-The target stays in ``signoff/pending`` (``own:leakage:wms_eco2``) with the best figure, 0.2555 mW.
+The target stays in ``signoff/pending`` (then ``own:leakage:wms_eco2``, ``leakage_wms_eco3`` from release 1.4) with the best figure, 0.2555 mW.
 
 Sign-off
 --------

@@ -1,0 +1,197 @@
+Thamesbank-WMS release notes
+============================
+
+Thamesbank-WMS is one flat block, ``wms``, in ASAP7 with 18 ``fakeram_256x64`` macros. Every release is a
+routed block built from this repository, which rebuilds releases 1.0 to 1.3 byte for byte. The releases
+share the repository's RTL, constraint bodies and flow scripts. The 1.1 change lives in
+``eco/wms_eco1.patch`` and release 1.3's in the swap stage, ``flow/vt_swap.tcl``. Every figure names the
+run in ``runs/`` that measured it.
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is in progress. It is to add spare cells to both shipped blocks of release 1.3, so that a
+functional fix found after tape-out can be made in the metal layers alone. Clusters of 15 RVT cells are
+placed in filler and decap sites of each routed database by an ECO that moves no cell and changes no
+existing wire, so that the signed-off placement, clock tree and timing of release 1.3 stand. The 1.06 GHz block becomes
+configuration ``wms_eco3`` (from ``wms_eco2``) and the 1.15 GHz grade ``wms_1150_eco2`` (from
+``wms_1150_eco1``). The specification describes the spares in its section Spare cells, and the design
+review table gives the faults found in the plan (U1 to U4). The release's figures will come from the run
+of the spare stage (spare-1) and the release run (release-1.4), and no commit of it is tagged yet.
+
+The row of ``signoff/pending`` that holds the 1.06 GHz block's leakage target is named
+``leakage_wms_eco3`` from this release on, after the block it now describes. Up to release 1.3 it was
+``own:leakage:wms_eco2``, and the logs of those runs print that key. The new name follows the rule that
+a miss of one of the project's own scripts is listed under a key without a colon.
+
+Release 1.3: leakage recovery
+-----------------------------
+
+Release 1.3 lowers the standard-cell leakage of the two blocks of release 1.1 and 1.2 by giving LVT and
+SLVT cells off the critical paths their RVT or LVT twin on each routed database. No cell is added,
+removed or moved and no wire changes. The two shipped blocks are the 1.06 GHz block (configuration
+``wms_eco2``) and the 1.15 GHz grade (870 ps, configuration ``wms_1150_eco1``). From a clean clone of
+commit f6cf799 with an empty build folder, ``make signoff`` gave SIGNOFF PASS on ``wms_eco2`` (30 checks)
+and ``wms_1150_eco1`` (29) and exited 0, and ``--release`` then gave SIGNOFF PASS on both, 30 checks each
+(run release-1.3). Release 1.3 is tagged ``v1.3`` on commit f6cf799.
+
+The two pictures below show the swapped layouts by flavour (``make vt-image``, on the layouts of run
+vt-swap-1, which the release commit builds byte for byte), without wires: RVT cells of the start in
+grey, cells swapped to RVT in green, LVT cells kept in orange. The LVT cells kept are the clock network's
+buffers, spread evenly, and the cells on the paths whose slack a swap would take below the guard, in
+clusters where those paths run.
+
+.. image:: images/wms_eco2_vt.png
+   :width: 800
+   :alt: the 1.06 GHz block's cells coloured by flavour: 8,766 swapped to RVT, 7,608 LVT kept
+
+.. image:: images/wms_1150_eco1_vt.png
+   :width: 800
+   :alt: the 1.15 GHz grade's cells coloured by flavour: 10,431 swapped to RVT, 32 SLVT to LVT, 8,286 LVT
+         and 70 SLVT kept
+
+The block's outline is a die of 260.388 x 166.320 um around a core of 256.068 x 162.000 um. The 1.06 GHz
+block draws 94.65 mW in the workload's busy window at SS, most of it in the macros (an estimate, run
+release-1.3), 0.13 mW less than release 1.1. The grade draws 100.33 mW, 0.15 mW less than release 1.2,
+in a window 8% shorter for the same work. Sign-off's power figure is that of the busy window, so it
+shows little of the saving, and the idle-power script measures the idle window (review case T2). The
+1.06 GHz block's leakage target, corrected in run vt-first from 0.60 to 0.737 of the start because the
+clock network keeps its 2,086 LVT cells, was not met after three attempts (run vt-swap-1), because setup
+binds the LVT cells left. The grade's worst setup slack fell from +25.9 to +2.4 ps. The swap stage
+spends the slack of every path down to its guard of 6 ps in the flow's own timing, and sign-off reads
+the grade's worst path 3.6 ps below the flow (run vt-first had measured up to 5.2 ps).
+
+Release 1.1's layout holds 2,132 hold buffers against the 1,400 of the plan (run hold-1, counted again in
+release-1.0), and the grade's 2,107 (run g1150-1). The swap adds none and moves none. Release 1.3
+changes no RTL, constraint or pin, and the limiting paths of the review (``make limiting-paths``, R13
+and R14) measured on both swapped layouts in the release run are given in its record.
+
+Closed in release 1.3 (run release-1.3 unless named): the first run on both start layouts, which
+corrected the 1.06 GHz block's leakage target (run vt-first); the idle-power script's leakage by flavour
+and its bound; the swap stage (``make eco2 g1150-eco1``, review T1), repeatable at four threads, with its
+report; the configurations ``wms_eco2`` and ``wms_1150_eco1`` with the start's final DEF frozen and goals
+of no cell added, removed or moved and no net rerouted; the own scripts on both swapped layouts, the
+clock comparison with the start layouts (``make clock-unchanged``) and the limiting paths (``make
+limiting-paths-release13``); the specification's section on leakage recovery and its corrected filler
+statement; review rows T1 and T2; the hand-off views of both swapped blocks and their read-back; ``make
+signoff`` on a machine of 15 cores and 47 GB; the findings of release 1.2's review.
+
+Release 1.3 also closes what release 1.2 left open, for the shipped blocks: ``make signoff`` now runs the
+two shipped configurations and completes (run release-1.3), and ``--release`` passed on both. ``wms``,
+``wms_eco1`` and ``wms_1150`` run from ``make signoff-earlier``, which the release run of 1.3 did not run.
+Their layouts are byte for byte those of runs release-1.1 and release-1.2, where they passed.
+
+Open in release 1.3: the 1.06 GHz block's leakage target. Its idle-window leakage is 0.2555 mW against
+0.2491 mW (0.756 of the start against 0.737) after three attempts (run vt-swap-1). The row
+``own:leakage:wms_eco2`` in ``signoff/pending`` held it (``leakage_wms_eco3`` from release 1.4), and ``make signoff`` reports that block's own checks
+as OPEN (``scripts/own_verdict.py``). Every other own check passes there. The grade's target is met.
+
+Listed limits of release 1.3: the setup guard of 6 ps rests on the difference between the flow's timing
+and sign-off's measured at the start layouts' worst endpoints, and on the swapped grade sign-off reads
+the worst setup slack 3.6 ps below the flow's (+2.4 against +6.0 ps), inside the guard but with 2.4 ps
+left (runs vt-first, release-1.3). The swap took the grade's root gate enables and ``fill_valid`` paths
+of review R13 and R14 from +83.9, +33.8 and +73.7 ps down to +9.3, +7.7 and +14.2 ps, which still meet
+setup.
+
+Release 1.2: the 1.15 GHz grade
+-------------------------------
+
+Release 1.2 is release 1.1's RTL laid out again at 870 ps in the same outline with release 1.0's pins.
+It is tagged ``v1.2`` on commit 28b48bf (run release-1.2).
+
+The grade's final layout is pictured below (``flow/unit_image.py``, the ``unit_image`` recipe run on
+``build/g1150/flow/final.def`` with the SLVT LEF added), from the layout of commit af9ceb9 that release
+1.2's commit builds. Its macros and pins stand where release 1.0 has them, and its units take about the
+same regions. The swap of release 1.3 moves no cell, so this picture and that of release 1.0 hold for the
+placement of release 1.3's blocks too.
+
+.. image:: images/wms_1150_units.png
+   :width: 800
+   :alt: the 1.15 GHz grade's placed cells coloured by unit, with the macros as in release 1.0
+
+Closed in release 1.2, at commit 28b48bf: the constraints of both grades from one body per mode with the
+period as parameter, with release 1.0 and 1.1 rebuilt byte for byte; the grade's locked limits and
+configuration; the first run on release 1.1's layout (380 failing endpoints at 870 ps in six units) and
+the 833 ps case (R11); the threshold-voltage plan in the specification; synthesis with SLVT priced by
+leakage; setup repair on the placement; release 1.0's pins; the root gate enables beside their gates
+(R13); the own scripts on the grade's layout; its hand-off views and read-back; ``make signoff`` with the
+three configurations; ``ci-g1150``; the review findings on the measurement script's work folder, the
+counted ci line and the record's folder names.
+
+Open in release 1.2: ``--release`` ran on ``wms_1150`` only, and its ``make signoff``, with three
+sign-off runs, did not complete (run release-1.2). Release 1.3 closes both for the shipped blocks.
+
+Listed limits of release 1.2: the locked reset bench sets its period in a line of its own, so the
+grade's own check runs a copy with that line changed; the measurement bench runs at 943 ps, which
+changes no cycle count; the cause given for the grade's hold buffer classes is inferred from the counts.
+
+Release 1.1: one-cycle core reset
+---------------------------------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0 that lets a reset which one clock
+edge samples low clear the whole core domain. It changes the design only through
+``eco/wms_eco1.patch``, which ``make`` applies to a copy of ``rtl/`` and ``tb/`` under
+``build/eco1/src``. Release 1.1 is tagged ``v1.1`` on commit 53b152f (run release-1.1).
+
+The ECO adds 17 cells to release 1.0's layout and moves none. The close view below (``make
+eco1_image``) shows the three root clock gates (cyan) on the south edge next to the clock pin, the new
+OR gates and inverters of their enables (green) and one of the seven new buffers (yellow).
+
+.. image:: images/eco1_gates.png
+   :width: 640
+   :alt: the south edge next to the clk pin, with the three root clock gates, the ECO's gates beside them,
+         and a reference macro on the left
+
+Closed in release 1.1 (run release-1.1 unless named): the reset rule in time (a pulse that any edge of
+its clock samples low resets the whole domain; 1.00 ns on ``rst_n`` and 5.05 ns on ``presetn`` are sure
+to be sampled), review cases R8 to R10 in the specification, interface, integration notes and review
+table; the patch, whose bench passes on the patched sources and whose reset run fails on release 1.0's
+(``make eco1_bench_base``); the ECO stage ``make eco1`` on the 1.0 database with its change report and
+slack into each changed pin, and its failing case (``make eco1_bad``, run eco1-1); sign-off of
+``signoff/wms_eco1.toml`` with its frozen checks and goals; the own scripts on the ECO layout, with the
+reset simulation in a one-cycle form that fails on release 1.0 (``make reset_sim_one_cycle_base``); the
+hand-off of the 1.1 block, whose pin order equals release 1.0's (``make handoff handoff-check``).
+
+Closed in release 1.1's follow-ups: the commits after 53b152f up to release 1.2 add a failing case of
+the ECO stage, a failing case of the ECO's equivalence job (``make eqcheck-eco1-base``), the run records
+and the layout picture. The ECO's routed netlist was proved equal to the patched RTL (``make
+eqcheck-eco1``).
+
+Listed limits of release 1.1: a SEARCH write that meets a core reset may end with OKAY or ``pslverr``, as
+the interface document states, and software reads SEARCH back to know its value (R10); the ECO's planner
+finds changed points by random simulation, and only the equivalence checks prove the result.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block at 1.06 GHz (943 ps), tagged ``v1.0`` on commit f08e441 (run release-1.0). The
+RTL was frozen at commit 801dcbe, and the outline in ``flow/floorplan.tcl`` is fixed from that netlist.
+One change followed, for a review finding: the controller's table reads are kept in range (commit
+176791e), and the equivalence proof now takes the reference's x as free values.
+
+The picture below shows release 1.0's final layout (commit 1cf85b4, whose RTL, constraints and flow
+releases 1.0 and 1.1 keep unchanged), without wires: macros outlined and labelled (A and B for the two
+halves of each bank, S for the source), cells coloured by unit. Only registers carry their unit's name
+after synthesis, so the other cells take the unit of their neighbours, and cells near a unit's edge may
+show the wrong colour. The routed layout is in ``doc/images/wms_routed.png``.
+
+.. image:: images/wms_units.png
+   :width: 800
+   :alt: placed cells coloured by unit, the 16 reference macros in face-to-face pairs along the north and
+         south edges and the two source macros on the west edge
+
+Closed in release 1.0: the specification, interface and review documents; the reference model; the RTL
+at ``H_LANES = 1``; the self-checking testbench; coverage and mutants; the controller's unit test at the
+shipped timing; the flow to GDS with scan, clock tree, routing, the ECO stage and the merged GDS; every
+sign-off check, in ``make signoff`` and under ``--release`` (run release-1.0, on commit f08e441); the
+project's own scripts (bank latency, candidate loop and the enables once idle, idle-power ratio, SLVT
+share, the final layout against the floorplan and scan targets, the scan shift simulation through every
+chain, the four-state reset simulation, and the clock skew and insertion delay at the port registers and
+macros); the hand-off views and their read-back; release 1.0, tagged ``v1.0``.
+
+Listed misses and limits of release 1.0: the controller's unit test at 4-lane timing (``make
+ctrl_unit_4lane``) takes 21 cycles on one loop boundary, so the 4-lane configuration does not meet the
+candidate loop limit (review case R7); each reset must be held low for two cycles of its clock (R8),
+which only release 1.1 lifts; the timing models do not carry the reset bounds (run
+handoff-1); three mutants that show only in idle power survive the testbench, which reads only the ports,
+and are caught by the measurement script's idle check instead.

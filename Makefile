@@ -168,7 +168,7 @@ own-checks: $(FLOW_BUILD)/final.gds
 # Three runs side by side, on five cores each, ran out of the machine's 47 GB, so the earlier
 # configurations run from targets of their own (signoff-earlier, signoff-release13).
 SIGNOFF_CONFIGS := wms_eco3 wms_1150_eco2
-SIGNOFF_RECORD ?= wms_1150_eco2
+SIGNOFF_RECORD ?= wms_eco3
 SIGNOFF_JOBS ?= 7
 # SIGNOFF_FLAGS adds options to both runs: the release passes --release, with SIGNOFF_RECORD=none
 SIGNOFF_FLAGS ?=

@@ -56,6 +56,25 @@ wms_1150_eco1,setup_slack_ns,0.002443
 wms_1150_eco1,synth_cells,54983
 wms_1150_eco1,timed_endpoints,53915
 wms_1150_eco1,wire_length_um,477057
+wms_1150_eco2,bench_busy_end_ns,182077
+wms_1150_eco2,bench_busy_start_ns,1094.46
+wms_1150_eco2,bench_cycles,212122
+wms_1150_eco2,bench_idle_end_ns,184426
+wms_1150_eco2,bench_idle_start_ns,182251
+wms_1150_eco2,bench_subblock_cycles,120.38
+wms_1150_eco2,cell_area_um2,9511.73
+wms_1150_eco2,core_area_um2,41483
+wms_1150_eco2,die_area_um2,43307.7
+wms_1150_eco2,excepted_endpoints,348
+wms_1150_eco2,exceptions,16
+wms_1150_eco2,hold_slack_ns,0.010903
+wms_1150_eco2,max_delays_ns,0.87
+wms_1150_eco2,period_ns,0.87
+wms_1150_eco2,power_mw,100.328
+wms_1150_eco2,setup_slack_ns,0.002441
+wms_1150_eco2,synth_cells,54983
+wms_1150_eco2,timed_endpoints,53915
+wms_1150_eco2,wire_length_um,477558
 wms_eco1,bench_busy_end_ns,197547
 wms_eco1,bench_busy_start_ns,1170.56
 wms_eco1,bench_cycles,212099

@@ -75,3 +75,9 @@ release-1.3-release,2026-12-22,f6cf799,sign-off,1,,,,,,,,signoff --release on wm
 ci-0b51dfb,2026-12-22,0b51dfb,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 6 top-level targets in 274 s,release-1.3
 rebuild-1.3-dev,2026-12-22,d8f0d82,rebuild,1,,,,,,,,development rebuild from an empty build folder (make -j 3 eco2-gds g1150-eco1-gds): 6.6 minutes; final DEF and netlist of 1.0 1.1 1.2 and both swapped layouts byte for byte the earlier ones,vt-swap-1
 handoff-fix-dev,2026-12-22,f6cf799,hand-off,1,,,,,,,,development build: make handoff handoff-check after the fix of f6cf799 left every layout netlist and GDS as it was (sha256 and dates before and after) and passed for all four blocks; led to the second release run,release-1.3
+rebuild-1.4-dev,2026-12-22,52a383c,rebuild,1,,,,,,,,development rebuild of both swapped layouts after the comment-only change of the swap scripts: final DEF and netlist byte for byte run release-1.3's,spare-1
+spare-dev,2026-12-22,51bd0fe,spare stage,1,,,6.0,,8.1,,0,first spare layouts in development: pin access (DRT-0073) and M2 spacing of SDFHx1 against held wires mended by keeping sites off M1/M2 wires; flow setup +6.0 to +4.4 ps mended by obstructions beside critical nets' M2/M3 wires in the scratch route (+5.9),spare-1
+spare-frozen-dev,2026-12-22,51bd0fe,sign-off,1,,,,,,,,signoff --only frozen goals on both: frozen PASS 20 of 20; cells_added 750 nets_rerouted 50 moved removed resized 0,spare-1
+signoff-spare-dev,2026-12-22,15bf62b,sign-off,1,,,11.4,,8.9,,0,full signoff side by side -j 6: wms_eco3 FAIL on record only (no rows) 29 passed; wms_1150_eco2 SIGNOFF PASS 29 (setup +2.44 hold +10.90) recorded; 2809/2878 s; 11.7/12.0 GB,spare-1
+own-checks-spare-dev,2026-12-22,15bf62b,own checks,1,,,,,,,,own checks on both spare layouts: wms_eco3 OPEN (leakage 0.2565 mW against 0.2491); grade PASS 8 (leakage 0.2769 against 0.2818); spare check largest 27.01/27.53 um; clock comparison failed on the 1.06 GHz block (clk FF 170.6 against 170.5 ps),spare-1
+spare-clock-fix,2026-12-22,ff4d1b8,spare stage,1,,,5.9,,8.1,,0,obstructions beside the clock network's M2/M3 wires in the scratch route: clock_skew verdicts of both spare layouts equal release 1.3's; hand-off of both blocks read back with spare lists and pin orders equal to 1.0's,spare-1

@@ -265,7 +265,7 @@ built or run, the row says "not run yet".
        pin is on its cluster's tie net, and it keeps failing every other. The tie nets are routed on M2
        and M3, and the database keeps the signal layers M2 to M7.
      - The layout check on both spare layouts, and its failing case with an untied spare flip-flop (runs
-       spare-1 and release-1.4, not run yet).
+       spare-1 and release-1.4).
    * - U2
      - Sign-off's frozen check fails an ``except`` pattern that matches no change. Only the spare
        flip-flops show as changes (an added register in the logic, an added sink in the clock tree). The
@@ -276,7 +276,7 @@ built or run, the row says "not run yet".
        ``wms_1150_eco2``. The spare gates and tie cells are held by the exact ``cells_added`` goal and
        the spare check.
      - The frozen check of ``wms_eco3`` and ``wms_1150_eco2``, and the spare check (runs spare-1 and
-       release-1.4, not run yet).
+       release-1.4).
    * - U3
      - The cluster was counted as 16 cells where its list holds 15 (two INV, one BUF, two NAND2, two
        NOR2, AND2, OR2, XOR2, AOI22, OAI21, two ``SDFHx1`` and TIELO, 6.05 um of row at the smallest
@@ -284,7 +284,7 @@ built or run, the row says "not run yet".
      - low
      - The cluster has 15 cells, and the goal ``cells_added`` is exactly 15 times the cluster count.
      - The frozen figure ``cells_added`` of both configurations and the spare check's count of cells
-       (runs spare-1 and release-1.4, not run yet).
+       (runs spare-1 and release-1.4).
    * - U4
      - A cluster leaks about 22 nW at SS with its inputs low, not a few nW: ``SDFHx1`` 4.0 nW, OR2 2.5,
        BUF 2.2, AND2 2.1, XOR2 about 2, AOI22 1.2, OAI21 0.95, INV 0.71, NAND2 0.59 and NOR2 0.45. At 50
@@ -294,4 +294,4 @@ built or run, the row says "not run yet".
      - The specification's budget states 22 nW a cluster. The grade's leakage target still holds (an
        estimated 0.2771 against 0.2818 mW), and the 1.06 GHz block's pending row, ``leakage_wms_eco3``,
        carries the new figure.
-     - The idle-power script on both spare layouts (runs spare-1 and release-1.4, not run yet).
+     - The idle-power script on both spare layouts (runs spare-1 and release-1.4).

@@ -10,14 +10,42 @@ run in ``runs/`` that measured it.
 Release 1.4: spare cells
 ------------------------
 
-Release 1.4 is in progress. It is to add spare cells to both shipped blocks of release 1.3, so that a
-functional fix found after tape-out can be made in the metal layers alone. Clusters of 15 RVT cells are
-placed in filler and decap sites of each routed database by an ECO that moves no cell and changes no
-existing wire, so that the signed-off placement, clock tree and timing of release 1.3 stand. The 1.06 GHz block becomes
-configuration ``wms_eco3`` (from ``wms_eco2``) and the 1.15 GHz grade ``wms_1150_eco2`` (from
-``wms_1150_eco1``). The specification describes the spares in its section Spare cells, and the design
-review table gives the faults found in the plan (U1 to U4). The release's figures will come from the run
-of the spare stage (spare-1) and the release run (release-1.4), and no commit of it is tagged yet.
+Release 1.4 adds spare cells to both shipped blocks of release 1.3, so that a functional fix found after
+tape-out can be made in the metal layers alone. Fifty clusters of 15 RVT cells take filler and decap
+sites of each routed database, by an ECO that moves no cell and changes no existing wire, so the
+signed-off placement, clock tree and timing of release 1.3 stand. The 1.06 GHz block is configuration
+``wms_eco3`` (from ``wms_eco2``) and the 1.15 GHz grade ``wms_1150_eco2`` (from ``wms_1150_eco1``). The
+specification describes the spares in its section Spare cells, and the design review table gives the
+faults found in the plan (U1 to U4). From a clean clone of commit 6984fa3 with an empty build folder,
+``make signoff`` gave SIGNOFF PASS on ``wms_eco3`` (29 checks) and ``wms_1150_eco2`` (30) and exited 0
+in 3,912 s (run release-1.4). ``--release`` then gave SIGNOFF PASS on both, 30 checks each. Release 1.4 is tagged ``v1.4`` on commit 6984fa3.
+
+=========================================== ============================== ==============================
+Figure (run release-1.4)                    ``wms_eco3``                   ``wms_1150_eco2``
+=========================================== ============================== ==============================
+clusters, spare cells, tie nets             50, 750, 50                    50, 750, 50
+largest register distance to a spare        27.01 um                       27.53 um
+flip-flop
+fill cells removed (decap, filler)          582 (529, 53)                  628 (550, 78)
+cells added, removed, resized, moved        750, 0, 0, 0                   750, 0, 0, 0
+nets rerouted                               50                             50
+sign-off setup at SS (release 1.3)          +11.46 ps (+11.76)             +2.44 ps (+2.44)
+sign-off hold at FF (release 1.3)           +8.92 ps (+8.92)               +10.90 ps (+10.90)
+idle-window leakage at SS (release 1.3)     0.2565 mW (0.2555)             0.2769 mW (0.2760)
+clock skew and insertion delay              equal to release 1.3's         equal to release 1.3's
+=========================================== ============================== ==============================
+
+Closed in release 1.4: the spare stage on both routed databases (run spare-1 for its development), the
+two configurations with release 1.3's final DEF frozen, one ``except`` entry for the spares and exact
+goals on the changes, the own scripts with the spare check on both spare layouts, the clock comparison
+with release 1.3, the hand-off views of both blocks with their spare lists read back, and the findings
+of the review of release 1.3: the README is short and the history is here, the leakage row has a key
+without a colon, release 1.3's scripts lost their opening summaries, and each set of own checks names
+its own layout.
+
+Open in release 1.4: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
+``leakage_wms_eco3``. Listed weaknesses: the spare flip-flops are on no scan chain, so scan does not
+test them; the grade's sign-off setup slack stays at +2.4 ps; macro-dependent figures are estimates.
 
 The row of ``signoff/pending`` that holds the 1.06 GHz block's leakage target is named
 ``leakage_wms_eco3`` from this release on, after the block it now describes. Up to release 1.3 it was

@@ -81,3 +81,7 @@ spare-frozen-dev,2026-12-22,51bd0fe,sign-off,1,,,,,,,,signoff --only frozen goal
 signoff-spare-dev,2026-12-22,15bf62b,sign-off,1,,,11.4,,8.9,,0,full signoff side by side -j 6: wms_eco3 FAIL on record only (no rows) 29 passed; wms_1150_eco2 SIGNOFF PASS 29 (setup +2.44 hold +10.90) recorded; 2809/2878 s; 11.7/12.0 GB,spare-1
 own-checks-spare-dev,2026-12-22,15bf62b,own checks,1,,,,,,,,own checks on both spare layouts: wms_eco3 OPEN (leakage 0.2565 mW against 0.2491); grade PASS 8 (leakage 0.2769 against 0.2818); spare check largest 27.01/27.53 um; clock comparison failed on the 1.06 GHz block (clk FF 170.6 against 170.5 ps),spare-1
 spare-clock-fix,2026-12-22,ff4d1b8,spare stage,1,,,5.9,,8.1,,0,obstructions beside the clock network's M2/M3 wires in the scratch route: clock_skew verdicts of both spare layouts equal release 1.3's; hand-off of both blocks read back with spare lists and pin orders equal to 1.0's,spare-1
+release-1.4,2026-12-22,6984fa3,sign-off,1,61707,,11.5,,8.9,,0,make signoff in a clean clone with an empty build folder: exit 0 in 3912 s; wms_eco3 SIGNOFF PASS 29 (recorded) and wms_1150_eco2 SIGNOFF PASS 30 (setup +2.44 hold +10.90); own checks OPEN (leakage 0.2565 mW) and PASS 8; clock unchanged on both; peak 34.6 GB; releases 1.0 to 1.3 byte for byte,release-1.4
+release-1.4-handoff,2026-12-22,6984fa3,hand-off,1,,,,,,,,make handoff handoff-check in the release clone: six blocks read back; spare lists of both spare blocks equal their databases; pin orders equal 1.0's; 360 s; failing cases all failed as they must (158 s),release-1.4
+release-1.4-release,2026-12-23,6984fa3,sign-off,1,,,,,,,,signoff --release on wms_eco3 and wms_1150_eco2 side by side in the release clone: SIGNOFF PASS 30 each; 2604 s; peak 35.6 GB; no build file rewritten,release-1.4
+ci-6984fa3,2026-12-22,6984fa3,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 272 s,release-1.4

@@ -113,3 +113,22 @@ wms_eco2,setup_slack_ns,0.011755
 wms_eco2,synth_cells,53752
 wms_eco2,timed_endpoints,53915
 wms_eco2,wire_length_um,475847
+wms_eco3,bench_busy_end_ns,197547
+wms_eco3,bench_busy_start_ns,1170.56
+wms_eco3,bench_cycles,212099
+wms_eco3,bench_idle_end_ns,200095
+wms_eco3,bench_idle_start_ns,197735
+wms_eco3,bench_subblock_cycles,120.38
+wms_eco3,cell_area_um2,9382.73
+wms_eco3,core_area_um2,41483
+wms_eco3,die_area_um2,43307.7
+wms_eco3,excepted_endpoints,348
+wms_eco3,exceptions,16
+wms_eco3,hold_slack_ns,0.008921
+wms_eco3,max_delays_ns,0.943
+wms_eco3,period_ns,0.943
+wms_eco3,power_mw,94.646
+wms_eco3,setup_slack_ns,0.011456
+wms_eco3,synth_cells,53752
+wms_eco3,timed_endpoints,53915
+wms_eco3,wire_length_um,476353

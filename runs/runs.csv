@@ -85,3 +85,4 @@ release-1.4,2026-12-22,6984fa3,sign-off,1,61707,,11.5,,8.9,,0,make signoff in a 
 release-1.4-handoff,2026-12-22,6984fa3,hand-off,1,,,,,,,,make handoff handoff-check in the release clone: six blocks read back; spare lists of both spare blocks equal their databases; pin orders equal 1.0's; 360 s; failing cases all failed as they must (158 s),release-1.4
 release-1.4-release,2026-12-23,6984fa3,sign-off,1,,,,,,,,signoff --release on wms_eco3 and wms_1150_eco2 side by side in the release clone: SIGNOFF PASS 30 each; 2604 s; peak 35.6 GB; no build file rewritten,release-1.4
 ci-6984fa3,2026-12-22,6984fa3,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 272 s,release-1.4
+ci-02b1076,2026-12-23,02b1076,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 255 s,release-1.4

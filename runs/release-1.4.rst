@@ -7,7 +7,8 @@ its routed database (run spare-1): the 1.06 GHz block ``wms_eco3`` from ``wms_ec
 no start wire changes. The release run rebuilt everything from a fresh, clean clone of commit 6984fa3,
 with ``build/`` a link to an empty folder, and ran in the clone's root, one step after the other, on a
 machine of 15 cores and 47 GB. A CI check of the same commit (``.ci/run`` on another clean clone, 272 s)
-ran beside the first minutes of ``make signoff``.
+ran beside the first minutes of ``make signoff``, and the same check of commit 02b1076, which adds this
+record and the documents, passed all 7 targets in 255 s.
 
 ::
 

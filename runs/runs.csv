@@ -86,3 +86,4 @@ release-1.4-handoff,2026-12-22,6984fa3,hand-off,1,,,,,,,,make handoff handoff-ch
 release-1.4-release,2026-12-23,6984fa3,sign-off,1,,,,,,,,signoff --release on wms_eco3 and wms_1150_eco2 side by side in the release clone: SIGNOFF PASS 30 each; 2604 s; peak 35.6 GB; no build file rewritten,release-1.4
 ci-6984fa3,2026-12-22,6984fa3,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 272 s,release-1.4
 ci-02b1076,2026-12-23,02b1076,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 255 s,release-1.4
+spare-bad-dev,2026-12-22,ff4d1b8,own checks,1,,,,,,,,development failing cases on the spare layouts: spare check on a missing spare and an untied input; layout check on a spare flop clocked from the tree; clock comparison with one insertion delay changed; both spare pin orders with two ports traded; leakage target on the layout before the swap: each failed as it must,spare-1

@@ -63,6 +63,20 @@ $(ECO1_SYNTH_DIR)/wms.v: $(call stamp,tools_eco1_wms_v,tools/synth.tcl $(ECO1_PA
 	|| { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(ECO1_SYNTH_DIR)/synth.log
 
+# synthesis of release 1.5's patched copy, with release 1.0's script and settings; the reference for
+# equivalence of both ECO layouts, not laid out
+ECO4_SYNTH_DIR = $(ECO4_DIR)/synth
+
+$(ECO4_SYNTH_DIR)/wms.v: $(call stamp,tools_eco4_wms_v,tools/synth.tcl $(ECO1_PATCH) $(ECO4_PATCH) $(RTL_FILES) $(FUNC_SDC) \
+    $(SDC_BODIES)) | $(ECO4_SRC)/design.json
+	rm -rf $(ECO4_SYNTH_DIR)
+	mkdir -p $(ECO4_SYNTH_DIR)
+	SYNTH_DIR=$(ECO4_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO4_RTL)" FUNC_SDC=$(FUNC_SDC) \
+	$(GATESYN) --run-record $(ECO4_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(ECO4_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(ECO4_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(ECO4_SYNTH_DIR)/synth.log
+
 # synthesis of the 1.15 GHz grade from the release 1.1 copy, at its own period and with slvt priced
 # by its leakage, so that it goes only where rvt and lvt cannot meet the clock
 G1150_SYNTH_DIR = $(G1150_DIR)/synth

@@ -92,6 +92,21 @@ $(G1150_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_wms_v,tools/synth.tcl $(ECO1_
 	|| { tail -n 30 $(G1150_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(G1150_SYNTH_DIR)/synth.log
 
+# synthesis of release 1.5's patched sources with the grade's settings: the reference for equivalence of
+# the grade's ECO layout, whose registers and arithmetic follow the grade's own synthesis
+G1150_ECO3_SYNTH_DIR = $(G1150_DIR)/eco3/synth
+
+$(G1150_ECO3_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_eco3_wms_v,tools/synth.tcl $(ECO1_PATCH) $(ECO4_PATCH) $(RTL_FILES) \
+    $(G1150_SDC) $(SDC_BODIES)) | $(ECO4_SRC)/design.json
+	rm -rf $(G1150_ECO3_SYNTH_DIR)
+	mkdir -p $(G1150_ECO3_SYNTH_DIR)
+	SYNTH_DIR=$(G1150_ECO3_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(G1150_SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO4_RTL)" FUNC_SDC=$(G1150_SDC) SYNTH_LEAK_PRICE=$(G1150_LEAK_PRICE) \
+	$(GATESYN) --run-record $(G1150_ECO3_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(G1150_ECO3_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(G1150_ECO3_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(G1150_ECO3_SYNTH_DIR)/synth.log
+
+
 # equivalence of a netlist with the rtl
 # an x of the reference is a free value that the netlist must match in every reachable state, so an x
 # that can be reached fails the proof; the x findings of the reference are printed for the record

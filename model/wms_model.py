@@ -21,7 +21,11 @@ ONE = 1 << WARPEDMODEL_PREC_BITS
 PAIR_LIMIT = 2048
 MAX_PAIRS = 8
 TILE_SIZE = 128
+FILL_BEATS = 1024
 NO_DISTORTION = 0xFFFFFFFF
+
+# ID register, low byte the revision: 1 up to release 1.4, 2 from release 1.5
+ID_BASE = 0x574D5300
 
 FILTERS = tuple(tuple(row) for row in WARPED_FILTERS)
 
@@ -172,6 +176,51 @@ def src_from_load(beats, w, h):
         for i, (row, col) in enumerate(places):
             src[row][col] = (data >> (8 * i)) & 0xFF
     return src
+
+
+def source_beats(w, h):
+    return w * h // 16
+
+
+# framing flags
+# a stream's arguments are the indices of its beats that carry the last flag
+def framing_error(last_beats, beats):
+    return set(last_beats) != {beats - 1}
+
+
+def tile_error(fill_last_beats):
+    return framing_error(fill_last_beats, FILL_BEATS)
+
+
+def source_error(src_last_beats, w, h):
+    return framing_error(src_last_beats, source_beats(w, h))
+
+
+class FramingFlags:
+    # flag registers of both buffers, as the controller reads them at take_job
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.tile = [False, False]
+        self.source = False
+
+    def fill_beat(self, half, index, last):
+        if bool(last) != (index == FILL_BEATS - 1):
+            self.tile[half] = True
+
+    def release(self, half):
+        self.tile[half] = False
+
+    def source_beat(self, index, final, last):
+        if bool(last) != (index == final):
+            self.source = True
+
+    def source_release(self):
+        self.source = False
+
+    def take(self, half):
+        return self.tile[half], self.source
 
 
 def load_from_src(src, w, h):
@@ -416,29 +465,43 @@ def search(job, start, tile, src, steps, init_step):
     return trace
 
 
-def trace_job(beats, tile, src, steps, init_step):
+def trace_job(beats, tile, src, steps, init_step, tile_error=False, source_error=False):
     job = decode_job(beats)
     if job["malformed"]:
-        return {"job": job, "start": None, "candidates": [], "result": result_word(tag=job["tag"], malformed=True)}
-    return search(job, fit(job), tile, src, steps, init_step)
+        result = result_word(tag=job["tag"], malformed=True)
+        return {"job": job, "start": None, "candidates": [],
+                "result": with_flags(result, tile_error, source_error)}
+    trace = search(job, fit(job), tile, src, steps, init_step)
+    trace["result"] = with_flags(trace["result"], tile_error, source_error)
+    return trace
 
 
-def run_job(beats, tile, src, steps, init_step):
-    return trace_job(beats, tile, src, steps, init_step)["result"]
+def run_job(beats, tile, src, steps, init_step, tile_error=False, source_error=False):
+    return trace_job(beats, tile, src, steps, init_step, tile_error, source_error)["result"]
 
 
 # result word
+# the framing flags default to off, which gives the words of the releases before revision 2
 def result_word(tag, scored=0, valid=False, no_fit=False, clamped=False, malformed=False,
-                distortion=NO_DISTORTION, params=(0, 0, 0, 0, 0, 0)):
+                distortion=NO_DISTORTION, params=(0, 0, 0, 0, 0, 0), tile_error=False, source_error=False):
     word = (tag & 0xFFFF) | (scored & 0xFF) << 16
     word |= int(valid) << 24 | int(no_fit) << 25 | int(clamped) << 26 | int(malformed) << 27
+    word |= int(tile_error) << 28 | int(source_error) << 29
     word |= (distortion & 0xFFFFFFFF) << 32
     for k, value in enumerate(params):
         word |= (value & 0xFFFFFFFF) << (64 + 32 * k)
     return word
 
 
-def decode_result(word):
+def with_flags(word, tile_error, source_error):
+    return (word & ~(3 << 28)) | int(tile_error) << 28 | int(source_error) << 29
+
+
+def id_value(revision=1):
+    return ID_BASE | revision
+
+
+def decode_result(word, revision=1):
     fields = {
         "tag": word & 0xFFFF,
         "scored": (word >> 16) & 0xFF,
@@ -449,6 +512,10 @@ def decode_result(word):
         "zero_bits": (word >> 28) & 0xF,
         "distortion": (word >> 32) & 0xFFFFFFFF,
     }
+    if revision >= 2:
+        fields["tile_error"] = bool((word >> 28) & 1)
+        fields["source_error"] = bool((word >> 29) & 1)
+        fields["zero_bits"] = (word >> 30) & 0x3
     for k, name in enumerate(("p0", "p1", "p2", "p3", "p4", "p5")):
         fields[name] = to_signed(word >> (64 + 32 * k), 32)
     return fields

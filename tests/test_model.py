@@ -196,3 +196,54 @@ def test_source_beats(case):
     assert len(beats) == case["beats"]
     assert beats[case["beat"]] == int(case["data"], 16)
     assert model.src_from_load(beats, case["w"], case["h"]) == src
+
+
+# framing flags of revision 2
+@pytest.mark.parametrize("case", load("flags.json")["streams"], ids=case_id)
+def test_stream_error(case):
+    if "beats" in case:
+        assert model.tile_error(case["lasts"]) == case["error"]
+    else:
+        assert model.source_error(case["lasts"], case["w"], case["h"]) == case["error"]
+
+
+@pytest.mark.parametrize("case", load("flags.json")["sequences"], ids=case_id)
+def test_flag_sequence(case):
+    flags = model.FramingFlags()
+    taken = 0
+    for event in case["events"]:
+        kind = event[0]
+        if kind == "fill":
+            for index in range(model.FILL_BEATS):
+                flags.fill_beat(event[1], index, index in event[2])
+        elif kind == "load":
+            final = model.source_beats(event[1], event[2]) - 1
+            for index in range(final + 1):
+                flags.source_beat(index, final, index in event[3])
+        elif kind == "release":
+            flags.release(event[1])
+        elif kind == "source_release":
+            flags.source_release()
+        elif kind == "reset":
+            flags.reset()
+        else:
+            assert flags.take(event[1]) == (event[2], event[3])
+            taken += 1
+    assert taken > 0
+
+
+def test_flags_in_result():
+    case = load("flags.json")["malformed"]
+    beats = [(case["tag"] << 48 | 9 << 36, 1)]
+    word = model.run_job(beats, None, None, 4, 64, case["tile_error"], case["source_error"])
+    assert word == int(case["word"], 16)
+    assert model.run_job(beats, None, None, 4, 64) == int(load("framing.json")["malformed_word"], 16)
+    fields = model.decode_result(word, revision=2)
+    assert (fields["tile_error"], fields["source_error"], fields["zero_bits"]) == (True, True, 0)
+    assert "tile_error" not in model.decode_result(word)
+
+
+def test_id():
+    for revision, value in load("flags.json")["id"].items():
+        assert model.id_value(int(revision)) == int(value, 16)
+    assert model.id_value() == 0x574D5301

@@ -31,6 +31,12 @@ ECO1_SRC = $(ECO1_DIR)/src
 ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 HANDOFF_NAME ?= handoff-1.0
 
+# release 1.5, a metal-only ECO on both spare blocks; its patch applies to release 1.1's copy
+ECO4_DIR ?= build/eco4
+ECO4_PATCH := eco/wms_eco4.patch
+ECO4_SRC = $(ECO4_DIR)/src
+ECO4_RTL = $(patsubst rtl/%,$(ECO4_SRC)/rtl/%,$(RTL_FILES))
+
 # release 1.2, the 1.15 GHz grade of release 1.1's sources, laid out anew
 G1150_DIR ?= build/g1150
 G1150_SDC := constraints/wms_1150_func.sdc
@@ -42,9 +48,12 @@ include flow/eco1.mk
 include flow/g1150.mk
 include flow/vt_swap.mk
 include flow/spare.mk
+include flow/eco4.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
+include scripts/blocks.mk
+include scripts/eco4_checks.mk
 include scripts/eco1.mk
 include scripts/g1150.mk
 include scripts/vt_swap.mk
@@ -116,8 +125,15 @@ ci-release14: $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 	$(SIGNOFF) run signoff/wms_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/eco3-design
 	$(SIGNOFF) run signoff/wms_1150_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco2-design
 
+# the ECO blocks' configurations and design descriptions, and release 1.5's bench on its patched sources
+.PHONY: ci-release15
+ci-release15: $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco4-bench
+	$(SIGNOFF) run signoff/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco3-design
+	$(MAKE) eco4_bench_base
+
 # top-level targets of ci
-CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14
+CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14 ci-release15
 
 ci: $(CI_TARGETS)
 	@echo "ci: passed all $(words $(CI_TARGETS)) top-level targets ($(CI_TARGETS))"
@@ -144,8 +160,12 @@ ci-count-check:
 
 # the final layout held to the floorplan and scan targets
 .PHONY: check_layout_final own-checks signoff
+# An ECO layout's check reads its table, which names the used spare flops and their clock nets.
+LAYOUT_ECO_TABLE ?=
+layout_eco_table = $(if $(LAYOUT_ECO_TABLE),LAYOUT_ECO_TABLE=$(abspath $(LAYOUT_ECO_TABLE)) PYTHON=$(PYTHON) )
+
 check_layout_final: $(FLOW_BUILD)/final.odb
-	CHECK_STAGE=placed CHECK_DB=$(abspath $(FLOW_BUILD)/final.odb) $(PNR) scripts/check_layout.tcl
+	CHECK_STAGE=placed CHECK_DB=$(abspath $(FLOW_BUILD)/final.odb) $(layout_eco_table)$(PNR) scripts/check_layout.tcl
 
 # the project's own scripts on the final layout
 own-checks: $(FLOW_BUILD)/final.gds
@@ -159,16 +179,17 @@ own-checks: $(FLOW_BUILD)/final.gds
 
 # every result from the sources to GDS, and sign-off of the two shipped blocks
 # The two sign-off runs go side by side, each in its own folder with half of the cores, then the own
-# scripts on both spare layouts, two at a time, with the clock comparison against release 1.3's
-# layouts, the review's limiting paths, and the failing cases of the spare check and the layout check.
-# Only the configuration named by SIGNOFF_RECORD writes its figures to runs/signoff.csv; the other run
-# compares its figures with the rows there, so no two runs write the file.
+# scripts on both ECO layouts, two at a time, with the clock comparison against release 1.4's layouts,
+# the review's limiting paths, the check that the committed ECO tables are the generator's, and the
+# failing cases of the ECO checks.
+# Only the configurations named by SIGNOFF_RECORD write their figures to runs/signoff.csv; the other
+# run compares its figures with the rows there. The release names one, so no two runs write the file.
 # A set of own checks is open, not failed, only where its leakage target alone failed and
 # signoff/pending lists it (scripts/own_verdict.py; make own-verdict-bad shows it failing).
 # Three runs side by side, on five cores each, ran out of the machine's 47 GB, so the earlier
-# configurations run from targets of their own (signoff-earlier, signoff-release13).
-SIGNOFF_CONFIGS := wms_eco3 wms_1150_eco2
-SIGNOFF_RECORD ?= wms_eco3
+# configurations run from targets of their own (signoff-earlier, signoff-release13, signoff-release14).
+SIGNOFF_CONFIGS := wms_eco4 wms_1150_eco3
+SIGNOFF_RECORD ?= wms_eco4
 SIGNOFF_JOBS ?= 7
 # SIGNOFF_FLAGS adds options to both runs: the release passes --release, with SIGNOFF_RECORD=none
 SIGNOFF_FLAGS ?=
@@ -177,7 +198,7 @@ SIGNOFF_FLAGS ?=
 define signoff_pair
 	pids=""; \
 	for config in $(1); do \
-	  record=$$([ "$$config" = "$(SIGNOFF_RECORD)" ] && echo --record); \
+	  record=$$(case " $(SIGNOFF_RECORD) " in *" $$config "*) echo --record;; esac); \
 	  $(SIGNOFF) run signoff/$$config.toml $$record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
 	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
@@ -186,23 +207,44 @@ define signoff_pair
 	for config in $(1); do tail -n 1 $(SIGNOFF_OUT)/$$config.log; done
 endef
 
-signoff: $(ECO3_FLOW)/final.gds $(G1150_ECO2_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
+# $(call own_checks_pair,BLOCK,BLOCK)
+define own_checks_pair
+	$(MAKE) own-checks-$(1) > $(SIGNOFF_OUT)/own-checks-$(1).log 2>&1 & first=$$!; \
+	$(MAKE) own-checks-$(2) > $(SIGNOFF_OUT)/own-checks-$(2).log 2>&1 & second=$$!; \
+	wait $$first; wait $$second; \
+	$(MAKE) --no-print-directory own-verdict-$(1) || status=1; \
+	$(MAKE) --no-print-directory own-verdict-$(2) || status=1
+endef
+
+signoff: $(ECO4_FLOW)/final.gds $(G1150_ECO3_FLOW)/final.gds $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json \
+    $(ECO4_SYNTH_DIR)/wms.v $(G1150_ECO3_SYNTH_DIR)/wms.v
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) power-sources-check-release15 || status=1; \
+	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
+	$(call own_checks_pair,eco4,g1150-eco3); \
+	$(MAKE) clock-unchanged-release15 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release15 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(MAKE) eco4-table-check > $(SIGNOFF_OUT)/eco4-table-check.log 2>&1 || status=1; \
+	$(MAKE) eco4-checks-good eco4-checks-bad > $(SIGNOFF_OUT)/eco4-checks.log 2>&1 || status=1; \
+	grep -h '^clock_unchanged:\|^limit:\|^eco4-table-check:\|as it must$$\|^eco4-checks-' $(SIGNOFF_OUT)/clock-unchanged.log \
+	  $(SIGNOFF_OUT)/limiting-paths.log $(SIGNOFF_OUT)/eco4-table-check.log $(SIGNOFF_OUT)/eco4-checks.log; \
+	exit $$status
+
+# release 1.4's shipped configurations on their own layouts, with their own scripts, clock comparison,
+# limiting paths and failing cases; neither writes runs/signoff.csv
+.PHONY: signoff-release14
+signoff-release14: $(ECO3_FLOW)/final.gds $(G1150_ECO2_FLOW)/final.gds $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) power-sources-check-release14 || status=1; \
-	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
-	$(MAKE) own-checks-eco3 > $(SIGNOFF_OUT)/own-checks-eco3.log 2>&1 & eco=$$!; \
-	$(MAKE) own-checks-g1150-eco2 > $(SIGNOFF_OUT)/own-checks-g1150-eco2.log 2>&1 & grade=$$!; \
-	wait $$eco; wait $$grade; \
-	$(PYTHON) scripts/own_verdict.py --name own-checks-eco3 --checks-log $(SIGNOFF_OUT)/own-checks-eco3.log \
-	  --power-log $(ECO3_POWER)/idle_power.txt --key leakage_wms_eco3 || status=1; \
-	$(PYTHON) scripts/own_verdict.py --name own-checks-g1150-eco2 --checks-log $(SIGNOFF_OUT)/own-checks-g1150-eco2.log \
-	  --power-log $(G1150_ECO2_POWER)/idle_power.txt --key leakage_wms_1150_eco2 || status=1; \
-	$(MAKE) clock-unchanged-release14 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
-	$(MAKE) limiting-paths-release14 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(call signoff_pair,wms_eco3 wms_1150_eco2); \
+	$(call own_checks_pair,eco3,g1150-eco2); \
+	$(MAKE) clock-unchanged-release14 > $(SIGNOFF_OUT)/clock-unchanged-release14.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release14 > $(SIGNOFF_OUT)/limiting-paths-release14.log 2>&1 || status=1; \
 	$(MAKE) spare-checks-bad > $(SIGNOFF_OUT)/spare-checks-bad.log 2>&1 || status=1; \
-	grep -h '^clock_unchanged:\|^limit:\|as it must$$' $(SIGNOFF_OUT)/clock-unchanged.log $(SIGNOFF_OUT)/limiting-paths.log \
-	  $(SIGNOFF_OUT)/spare-checks-bad.log; \
+	grep -h '^clock_unchanged:\|^limit:\|as it must$$' $(SIGNOFF_OUT)/clock-unchanged-release14.log \
+	  $(SIGNOFF_OUT)/limiting-paths-release14.log $(SIGNOFF_OUT)/spare-checks-bad.log; \
 	exit $$status
 
 # release 1.3's shipped configurations on their own layouts, side by side; neither writes runs/signoff.csv

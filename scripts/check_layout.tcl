@@ -432,8 +432,24 @@ if {$stage eq "placed"} {
     }
     dict lappend lengths $clock $length
   }
-  # A spare flop is on no chain. It passes only with its clock on the net of its cluster's tie cell.
+  # A spare flop is on no chain. It passes only with its clock on the net of its cluster's tie cell or,
+  # where the ECO table uses it, on the leaf net that the table gives, which must also clock chained flops.
+  set table [expr {[info exists ::env(LAYOUT_ECO_TABLE)] ? $::env(LAYOUT_ECO_TABLE) : ""}]
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  set eco_leaves [dict create]
+  if {$table ne "" && [catch {exec $python [file join [file dirname [info script]] eco_table.py] $table} text]} {
+    fail "the ECO table cannot be read: $text"
+  } elseif {$table ne ""} {
+    foreach line [split $text \n] {
+      lassign [split $line \t] instance pin from_net to_net
+      if {$pin eq "CLK" && [string match spare_* $instance]} {
+        dict set eco_leaves $instance $to_net
+      }
+    }
+  }
   set spare_flops 0
+  set used_flops 0
+  set leaves_checked [dict create]
   foreach inst $flops {
     set name [plain [$inst getName]]
     if {[dict exists $chain_of $name]} {
@@ -453,11 +469,31 @@ if {$stage eq "placed"} {
       set tie_net [[$tie getFirstOutput] getNet]
     }
     set clock_net [[$inst findITerm CLK] getNet]
+    set clock_name [expr {$clock_net eq "NULL" ? "open" : "on [plain [$clock_net getName]]"}]
+    if {[dict exists $eco_leaves $name]} {
+      dict set leaves_checked $name 1
+      set leaf [dict get $eco_leaves $name]
+      set chained 0
+      if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+          if {[dict exists $chain_of [plain [[$iterm getInst] getName]]]} {
+            incr chained
+          }
+        }
+      }
+      if {$clock_net eq "NULL" || [plain [$clock_net getName]] ne $leaf} {
+        fail "used spare flop $name is on no chain and its CLK is $clock_name, not on $leaf as the ECO table gives"
+      } elseif {$chained == 0} {
+        fail "used spare flop $name is clocked from $leaf, which clocks no chained flop"
+      } else {
+        incr used_flops
+      }
+      continue
+    }
     if {$tie_net ne "NULL" && $clock_net eq $tie_net} {
       incr spare_flops
       continue
     }
-    set clock_name [expr {$clock_net eq "NULL" ? "open" : "on [plain [$clock_net getName]]"}]
     fail "spare flop $name is on no chain and its CLK is $clock_name, not on the net of spare_${cluster}_tie"
   }
   dict for {clock chain_lengths} $lengths {
@@ -471,6 +507,14 @@ if {$stage eq "placed"} {
   }
   if {$spare_flops > 0} {
     pass "$spare_flops spare flops on no chain, each with its CLK on its cluster's tie net"
+  }
+  if {$used_flops > 0} {
+    pass "$used_flops used spare flops on no chain, each with its CLK on the leaf net of the ECO table"
+  }
+  dict for {name leaf} $eco_leaves {
+    if {![dict exists $leaves_checked $name]} {
+      fail "the ECO table clocks $name, which is no spare flop off the chains in the database"
+    }
   }
 
   # clock gate test enables

@@ -177,11 +177,13 @@ proc limit {clock} {
 set worst_port 0.0
 set worst_macro 0.0
 set insertion {}
+set sink_latency [dict create]
 foreach scene $scenes {
   set latencies [dict create]
   dict for {register pin} $register_pin {
     dict set latencies $register [latency $pin $scene]
   }
+  dict set sink_latency $scene $latencies
 
   # insertion delay of every register of each clock
   set means [dict create]
@@ -219,6 +221,7 @@ foreach scene $scenes {
   dict for {macro group} $macro_groups {
     lassign $group clock_pin registers
     set pin_latency [latency $clock_pin $scene]
+    dict set sink_latency $scene $macro $pin_latency
     set values [lmap register $registers {dict get $latencies $register}]
     lassign [statistics $values] low high mean
     set clock [dict get $register_clock [lindex $registers 0]]
@@ -232,6 +235,31 @@ foreach scene $scenes {
       puts $line
     }
   }
+}
+
+# latency of every sink with its leaf net, for the comparison of an ECO layout with its start
+if {[info exists ::env(SKEW_SINKS)] && $::env(SKEW_SINKS) ne ""} {
+  set sinks [open $::env(SKEW_SINKS) w]
+  puts $sinks "instance,pin,clock,leaf_net,[join [lmap scene $scenes {string cat latency_ $scene _ps}] ,]"
+  set pins $register_pin
+  dict for {macro group} $macro_groups {
+    dict set pins $macro [lindex $group 0]
+  }
+  dict for {instance pin} $pins {
+    set clock [expr {[dict exists $register_clock $instance] ? [dict get $register_clock $instance] : ""}]
+    if {$clock eq ""} {
+      set clock [dict get $register_clock [lindex [dict get $macro_groups $instance] 1 0]]
+    }
+    set fields [list $instance [get_property $pin lib_pin_name] $clock [get_full_name [get_nets -of_objects $pin]]]
+    foreach scene $scenes {
+      lappend fields [format %.3f [dict get $sink_latency $scene $instance]]
+    }
+    if {[regexp {[,"]} [join $fields ""]]} {
+      error "a sink name holds a comma or quote: $fields"
+    }
+    puts $sinks [join $fields ,]
+  }
+  close $sinks
 }
 
 set figures "port registers up to [ps $worst_port] ps from their clock's mean, macro clock pins up to [ps $worst_macro] ps\

@@ -79,3 +79,12 @@ power-sources-check-release14: $(ECO3_FLOW)/final.odb $(G1150_ECO2_FLOW)/final.o
 	diff -q $(ECO3_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
 	$(PYTHON) scripts/power_sources.py $(G1150_ECO2_FLOW)/final.def $(G1150_ECO2_DIR)/power_sources/wms_power.toml
 	diff -q $(G1150_ECO2_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
+
+# the ECO layouts keep the grid too
+.PHONY: power-sources-check-release15
+power-sources-check-release15: $(ECO4_FLOW)/final.odb $(G1150_ECO3_FLOW)/final.odb
+	@mkdir -p $(ECO4_DIR)/power_sources $(G1150_ECO3_DIR)/power_sources
+	$(PYTHON) scripts/power_sources.py $(ECO4_FLOW)/final.def $(ECO4_DIR)/power_sources/wms_power.toml
+	diff -q $(ECO4_DIR)/power_sources/wms_power.toml signoff/wms_power.toml
+	$(PYTHON) scripts/power_sources.py $(G1150_ECO3_FLOW)/final.def $(G1150_ECO3_DIR)/power_sources/wms_power.toml
+	diff -q $(G1150_ECO3_DIR)/power_sources/wms_power.toml signoff/wms_power.toml

@@ -27,6 +27,23 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# eco table
+# Pins that the table names are checked against its nets, and every other spare pin stays tied or open.
+set table [expr {[info exists ::env(SPARE_CHECK_TABLE)] ? $::env(SPARE_CHECK_TABLE) : ""}]
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set rows [dict create]
+if {$table ne ""} {
+  if {[catch {exec $python [file join [file dirname [info script]] eco_table.py] $table} text]} {
+    puts "FAIL: $text"
+    puts "spare_check: FAIL the ECO table $table cannot be read"
+    exit 1
+  }
+  foreach line [split $text \n] {
+    lassign [split $line \t] instance pin from_net to_net
+    dict set rows $instance $pin [list $from_net $to_net]
+  }
+}
+
 # cells of one cluster
 set cluster_cells {
   inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
@@ -119,6 +136,14 @@ foreach cluster $numbers {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
+      if {[dict exists $rows spare_${cluster}_$cell $pin]} {
+        set from_net [lindex [dict get $rows spare_${cluster}_$cell $pin] 0]
+        set leaves [expr {[$iterm isInputSignal] ? $tie_name : ""}]
+        if {$from_net ne $leaves} {
+          fail "the ECO table moves spare_${cluster}_$cell pin $pin from '$from_net', not from '$leaves'"
+        }
+        continue
+      }
       if {[$iterm isInputSignal]} {
         if {$net eq "NULL"} {
           fail "spare_${cluster}_$cell pin $pin is open, not on $tie_name"
@@ -154,7 +179,68 @@ foreach cluster $numbers {
   }
 }
 if {$count > 0 && $failures == $tie_failures} {
-  pass "$count tie nets, each on the inputs of its own cluster alone ($tied_pins pins), every spare output open"
+  if {$table eq ""} {
+    pass "$count tie nets, each on the inputs of its own cluster alone ($tied_pins pins), every spare output open"
+  } else {
+    pass "$count tie nets, each on the inputs of its own cluster alone ($tied_pins pins), every spare output\
+      open but those in the ECO table"
+  }
+}
+
+# rows of the eco table
+# Each row's pin must be on the net that the row joins. A used spare flip-flop takes CLK, D and QN
+# and keeps SE and SI on its tie net, so it stays off every chain.
+set used [dict create]
+if {$table ne ""} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {[dict exists $rows $name]} {
+      dict set names $name $inst
+    }
+  }
+  set row_failures $failures
+  set row_count 0
+  dict for {instance pins} $rows {
+    if {![dict exists $names $instance]} {
+      fail "the ECO table names $instance, which is not in the database"
+      continue
+    }
+    set inst [dict get $names $instance]
+    if {[string match spare_* $instance]} {
+      dict set used $instance $inst
+    }
+    dict for {pin nets} $pins {
+      incr row_count
+      set to_net [lindex $nets 1]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        fail "the ECO table names pin $pin of $instance ([[$inst getMaster] getName]), which has no such pin"
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "$instance pin $pin is open, not on $to_net as the ECO table gives"
+      } elseif {[plain [$net getName]] ne $to_net} {
+        fail "$instance pin $pin is on [plain [$net getName]], not on $to_net as the ECO table gives"
+      }
+    }
+    if {[regexp {^spare_[0-9]+_ff[01]$} $instance]} {
+      foreach pin {CLK D QN} {
+        if {![dict exists $pins $pin]} {
+          fail "used spare flip-flop $instance has no $pin row in the ECO table"
+        }
+      }
+      foreach pin {SE SI} {
+        if {[dict exists $pins $pin]} {
+          fail "the ECO table moves $pin of spare flip-flop $instance off its tie net"
+        }
+      }
+    }
+  }
+  if {$failures == $row_failures} {
+    pass "$row_count pins of [dict size $rows] instances on the nets of the ECO table, [dict size $used] spares used"
+  }
 }
 
 # flip-flops off chains and clocks
@@ -166,8 +252,14 @@ foreach cluster $numbers {
     }
   }
 }
-set held 0
+set unused_flops {}
 foreach inst $flops {
+  if {![dict exists $used [plain [$inst getName]]]} {
+    lappend unused_flops $inst
+  }
+}
+set held 0
+foreach inst $unused_flops {
   regexp {^spare_([0-9]+)_} [plain [$inst getName]] -> cluster
   set tie_net [dict get $tie_nets $cluster]
   set clock [$inst findITerm CLK]
@@ -178,8 +270,13 @@ foreach inst $flops {
     incr held
   }
 }
-if {$held == [llength $flops] && $held > 0} {
-  pass "$held spare flip-flops with CLK and SI on their tie nets and QN open, on no chain or clock net"
+if {$held == [llength $unused_flops] && $held > 0} {
+  if {$table eq ""} {
+    pass "$held spare flip-flops with CLK and SI on their tie nets and QN open, on no chain or clock net"
+  } else {
+    pass "$held unused spare flip-flops with CLK and SI on their tie nets and QN open, on no chain or clock net;\
+      [expr {[llength $flops] - $held}] used"
+  }
 }
 
 # placement
@@ -197,9 +294,11 @@ if {[llength $spares] > 0 && $failures == $place_failures} {
   pass "[llength $spares] spares placed and dont_touch"
 }
 
-# distance from every register to the nearest spare flip-flop
+# distance from every register to the nearest unused spare flip-flop
+# Used spare flip-flops are registers of the design and no longer count as spares.
 set reach 30.0
-set flop_places [lmap inst $flops {centre $inst}]
+set kind [expr {$table eq "" ? "spare" : "unused spare"}]
+set flop_places [lmap inst $unused_flops {centre $inst}]
 set registers 0
 set worst -1.0
 set worst_register ""
@@ -209,14 +308,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [plain [$inst getName]]
   if {[$master isBlock] || ![$master isSequential] || [string match $clock_gate_pattern [$master getName]]
-      || [string match spare_* $name]} {
+      || ([string match spare_* $name] && ![dict exists $used $name])} {
     continue
   }
   incr registers
   lassign [centre $inst] x y
   set nearest ""
   set distance 0.0
-  foreach place $flop_places flop $flops {
+  foreach place $flop_places flop $unused_flops {
     set d [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) / $dbu}]
     if {$nearest eq "" || $d < $distance} {
       set distance $d
@@ -233,22 +332,23 @@ foreach inst [$block getInsts] {
   }
   if {$distance > $reach} {
     if {$far < 10} {
-      fail [format "register %s lies %.2f um from the nearest spare flip-flop %s, over %.0f um" \
-        $name $distance [plain [$nearest getName]] $reach]
+      fail [format "register %s lies %.2f um from the nearest %s flip-flop %s, over %.0f um" \
+        $name $distance $kind [plain [$nearest getName]] $reach]
     }
     incr far
   }
 }
 if {$registers == 0} {
   fail "no register found"
-} elseif {[llength $flops] == 0} {
-  fail "$registers registers but no spare flip-flop to reach"
+} elseif {[llength $unused_flops] == 0} {
+  fail "$registers registers but no $kind flip-flop to reach"
 } else {
   set largest [format "largest %.2f um, %s to %s" $worst $worst_register $worst_flop]
   if {$far > 10} {
-    fail "$far of $registers registers lie over [format %.0f $reach] um from a spare flip-flop in all ($largest)"
+    fail "$far of $registers registers lie over [format %.0f $reach] um from [expr {$table eq "" ? "a" : "an"}] $kind\
+      flip-flop in all ($largest)"
   } elseif {$far == 0} {
-    pass "$registers registers within [format %.0f $reach] um of [llength $flops] spare flip-flops ($largest)"
+    pass "$registers registers within [format %.0f $reach] um of [llength $unused_flops] $kind flip-flops ($largest)"
   } else {
     puts "registers checked: $registers ($largest)"
   }
@@ -259,13 +359,27 @@ if {[info exists ::env(SPARE_CHECK_LIST)] && $::env(SPARE_CHECK_LIST) ne ""} {
   file delete $::env(SPARE_CHECK_LIST)
   if {$failures == 0} {
     set list [open $::env(SPARE_CHECK_LIST) w]
-    puts $list "instance,master,x_um,y_um,orient,tie_net"
+    if {$table eq ""} {
+      puts $list "instance,master,x_um,y_um,orient,tie_net"
+    } else {
+      puts $list "instance,master,x_um,y_um,orient,tie_net,state,used_pins"
+    }
     foreach cluster $numbers {
       set tie_name [plain [[dict get $tie_nets $cluster] getName]]
       dict for {cell master} $cluster_cells {
         set inst [dict get $clusters $cluster $cell]
+        set name [plain [$inst getName]]
         lassign [$inst getLocation] x y
-        puts $list [join [list [plain [$inst getName]] $master [um $x] [um $y] [$inst getOrient] $tie_name] ,]
+        set fields [list $name $master [um $x] [um $y] [$inst getOrient] $tie_name]
+        if {$table ne "" && [dict exists $used $name]} {
+          set pins [lmap pin [lsort [dict keys [dict get $rows $name]]] {
+            string cat $pin = [lindex [dict get $rows $name $pin] 1]
+          }]
+          lappend fields used [join $pins " "]
+        } elseif {$table ne ""} {
+          lappend fields unused ""
+        }
+        puts $list [join $fields ,]
       }
     }
     close $list
@@ -277,5 +391,10 @@ if {$failures > 0} {
   puts "spare_check: FAIL $failures failures"
   exit 1
 }
-puts [format "spare_check: PASS %d clusters, %d spares, %d registers within %.0f um of a spare flip-flop (largest %.2f um)" \
-  $count [llength $spares] $registers $reach $worst]
+if {$table eq ""} {
+  puts [format "spare_check: PASS %d clusters, %d spares, %d registers within %.0f um of a spare flip-flop (largest %.2f um)" \
+    $count [llength $spares] $registers $reach $worst]
+} else {
+  puts [format "spare_check: PASS %d clusters, %d spares, %d used as %s, %d registers within %.0f um of an unused\
+    spare flip-flop (largest %.2f um)" $count [llength $spares] [dict size $used] [file tail $table] $registers $reach $worst]
+}

@@ -3,15 +3,19 @@
 SPARE_CHECK_DB ?= build/eco3/flow/final.odb
 SPARE_CHECK_DIR ?= build/eco3/checks/spare
 SPARE_CHECK_LIST ?= $(SPARE_CHECK_DIR)/spares.csv
+SPARE_CHECK_TABLE ?=
 SPARE_BAD_DIR = $(SPARE_CHECK_DIR)/bad
 
 .PHONY: spare-check spare-check-bad check-layout-spare-bad
 
-# The list of spares is written only when the check passes.
+# The list of spares is written only when the check passes. With an ECO table, used spares are checked
+# against it and the list gains their state and nets.
 spare-check:
 	@test -s $(SPARE_CHECK_DB) || { echo "spare_check: FAIL $(SPARE_CHECK_DB) is missing or empty"; exit 1; }
+	@$(if $(SPARE_CHECK_TABLE),test -s $(SPARE_CHECK_TABLE) || { echo "spare_check: FAIL $(SPARE_CHECK_TABLE) is missing or empty"; exit 1; })
 	@mkdir -p $(SPARE_CHECK_DIR)
 	@SPARE_CHECK_DB=$(abspath $(SPARE_CHECK_DB)) SPARE_CHECK_LIST=$(abspath $(SPARE_CHECK_LIST)) \
+	  SPARE_CHECK_TABLE=$(if $(SPARE_CHECK_TABLE),$(abspath $(SPARE_CHECK_TABLE))) PYTHON=$(PYTHON) \
 	  $(PNR) scripts/spare_check.tcl > $(SPARE_CHECK_DIR)/spare_check.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|spares by master|registers checked|spare_check):' $(SPARE_CHECK_DIR)/spare_check.log; \
 	grep -q '^spare_check: PASS' $(SPARE_CHECK_DIR)/spare_check.log || { \

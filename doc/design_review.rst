@@ -11,7 +11,8 @@ release 1.1, the functional ECO on the layout of release 1.0 that fixes R8. R11 
 review of the plan for release 1.2, the 1.15 GHz grade of release 1.1's RTL. T1 and T2 came from the
 review of the plan for release 1.3, the leakage recovery of both shipped blocks by a change of
 threshold-voltage flavour. U1 to U4 came from the review of the plan for release 1.4, the spare cells of
-both shipped blocks. No target was relaxed to fix a finding.
+both shipped blocks, and V1 to V3 from the review of the plan for release 1.5, the metal-only functional
+ECO on both spare blocks. No target was relaxed to fix a finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -295,3 +296,50 @@ built or run, the row says "not run yet".
        estimated 0.2771 against 0.2818 mW), and the 1.06 GHz block's pending row, ``leakage_wms_eco3``,
        carries the new figure.
      - The idle-power script on both spare layouts (runs spare-1 and release-1.4).
+   * - V1
+     - Taps inside a fixed 10 ps window, made through a spare buffer. After release 1.3's swap 10,717
+       nets of the 1.06 GHz block and 11,767 of the grade lie within 10 ps of the worst setup slack, and
+       the clusters keep away from them, so a tap needs a branch of several microns. A 10 um branch
+       (1.73 fF) and a pin of 0.3 to 0.5 fF add about 2.2 fF, about 14 ps behind an RVT INVx1 at SS, so a
+       path with +13 ps of slack, tapped directly, ends near -1 ps. A spare buffer at the tap loads the
+       net with the same branch, and a net rerouted whole can grow longer. The grade's setup (+2.44 ps)
+       cannot then stay within 1 ps of release 1.4's.
+     - high
+     - Each tapped net is budgeted by the delay its new branch and pin add at its loads, against its
+       routed slack less the block's worst slack less 1 ps. The ECO stage times the added delay rather
+       than estimating it by hand: it times the design with the changed nets on placement estimates and
+       every other net routed, before and after the edit, and stops on a tap over its budget. A tapped
+       net keeps its wires where the router allows, and a net routed again whole is estimated whole on
+       both sides, so its new length enters the budget. Taps over budget in development (the job leaves
+       near the worst slack, ``use_half``, two nets of the grade) were replaced, ``use_half`` by a copy in
+       a spare flip-flop.
+     - The ECO stage's report of every tap with its budget (run eco4-1), and sign-off setup on both ECO
+       layouts: +11.64 ps and +2.48 ps before the job registers moved to their leaf's buffer (run
+       eco4-1), and the release run (release-1.5).
+   * - V2
+     - The spare check fails every spare input that is not on its tie net and every spare output on a
+       net, and the list of spares is written only when the check passes. The hand-off check compares
+       that list with the database. Every used spare fails the check, and no list is written.
+     - medium
+     - The spare check reads the ECO table. It checks every used spare's pins against the nets that the
+       table gives and every unused spare as before, and counts only unused spare flip-flops for the
+       30 um rule. The list of spares gives each spare's state and the net of each used pin.
+     - The spare check on both ECO layouts, its failing case with a used spare pin on a net other than
+       the table's, and the hand-off check (runs eco4-1 and release-1.5).
+   * - V3
+     - In the routed placement the ``res_data[28]`` and ``[29]`` flip-flops stand near (69, 157) um and
+       ``job_malformed``'s clock leaf near (129, 90) um, so each result-flag net runs at least 128 um,
+       about 22 fF. A spare INVx1 drives it with about 330 ps of transition against the limit of 320 ps.
+       Counted against the cluster's cells, with flip-flops that have only a QN output, the change needs
+       about 28 gates (9 for the tile flags, about 12 for a source flag cleared on the first beat, one
+       AOI22, one inverter, two drivers and about 3 for the ID), not the twenty or so of the plan, whose
+       places were also wrong.
+     - medium
+     - Two spare ``BUFx2`` drive the result-flag nets, one from each of two clusters, and three more
+       drive the other long nets (the tile select and ``source_bad`` to the job registers). The source
+       flag clears at ``src_release``, an existing net, which gives the same value at ``take_job``
+       without an 8-bit compare. The layout needs 39 spares in 9 clusters on each block, with the copy
+       of ``use_half`` and two hold chains that the plan did not count (specification, section
+       Metal-only ECO); the places come from the layout.
+     - The ECO table and the stage's report of the spares used by cluster, and sign-off's electrical
+       check on both ECO layouts (runs eco4-1 and release-1.5).

@@ -7,8 +7,10 @@ and ordering rules are those of the Thamesbank-WMS interface document. These not
 over with the block, the figures measured on the final layout, and what the encoder core must supply
 around it. Each figure names the run that measured it; the runs are recorded in ``runs/``.
 
-Since release 1.4 the block is delivered as ``wms_eco3``: release 1.3's block ``wms_eco2`` with 50
-clusters of spare cells added in its fill space, and nothing else (section Release 1.4: spare cells).
+Since release 1.5 the block is delivered as ``wms_eco4``: release 1.4's block ``wms_eco3`` with framing
+flags added to each result by a change of its signal wires alone (section Release 1.5: framing flags in
+each result). ``wms_eco3`` is release 1.3's block ``wms_eco2`` with 50 clusters of spare cells added in
+its fill space, and nothing else (section Release 1.4: spare cells).
 ``wms_eco2`` is release 1.1's routed block with the flavour of 8,766 standard cells changed to lower its
 leakage, and nothing else (section Release 1.3). Figures that the swap cannot change, those of pins,
 outline, placement, clock tree and logic, are given below with the run of release 1.1 or earlier that
@@ -118,18 +120,100 @@ A later release that puts spares to use will change only the wires and vias of t
 every cell will keep its master and its place. That block will be shipped with a new set of views, which
 replaces the earlier set as a whole.
 
+Release 1.5: framing flags in each result
+-----------------------------------------
+
+Release 1.5 changes the function of both blocks of release 1.4 in the metal layers alone, using their
+spare cells. The blocks are ``wms_eco4`` (1.06 GHz, from ``wms_eco3``) and ``wms_1150_eco3`` (1.15 GHz,
+from ``wms_1150_eco2``), and their views replace those of release 1.4 as a whole. The specification
+describes the change in its section Metal-only ECO.
+
+For software
+~~~~~~~~~~~~
+
+Each result now says whether its own job's input was framed correctly:
+
+======= ================ ==============================================================================
+Bit     Field            Set when
+======= ================ ==============================================================================
+28      ``tile_error``   The fill that wrote the job's tile had ``fill_last`` on a beat other than 1023,
+                         or not on beat 1023
+29      ``source_error`` The job's source load had ``src_last`` on a beat other than its final beat, or
+                         not on the final beat
+======= ================ ==============================================================================
+
+The block still takes exactly 1024 beats for a tile and the job's own beat count for a source load, and
+it searches the job as usual. A flagged result is therefore computed from a tile or source block that the
+sender did not frame as intended. Its model and distortion should not be used, and the job can be sent
+again with a fresh tile and source load. Software no longer needs to distrust every result once a STATUS
+error bit is set, because a result without flags is not affected by the errors of other jobs. STATUS bits 8
+(fill) and 9 (source) keep their meaning and stay set until a core reset. A malformed job returns both
+flags as well, since it consumes a tile and a source load.
+
+The flags always belong to the result's own job, whatever fills or source loads take place while the
+result is held by back-pressure. A sender that has gained or lost a beat stays out of step with the
+block's count, and the flags go on appearing on later results until a core reset and a new start of both
+streams bring them back into step. A core reset clears the flags of the tiles and source loads that it
+discards, and an APB reset does not change them.
+
+The ID register reads ``574D_5302``, and its low byte is the revision, 0x02 from release 1.5 and 0x01 in
+releases 1.0 to 1.4, which return bits 28 and 29 as zero. Software that serves every release reads ID
+and uses the flags only from revision 0x02 on.
+
+What differs from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, and the fill cells stay. Only wires and vias of the signal
+layers, M2 to M7, change. The pins, pin order, outline and port budgets are those of release 1.4, and
+the LEF abstract, the timing models and the constraints have the same form. The GDS, the netlist, the
+parasitics and the timing models are new. An encoder core that has closed its timing against release
+1.4's views must time again with those of release 1.5.
+
+The spares used are on no scan chain. The five new registers and the copy of ``use_half`` are therefore not
+tested by scan, and the chains are those of release 1.4. The six flip-flops join existing leaf nets of the clock tree, and no
+clock cell is added. Those leaves change in skew and insertion delay by up to a few picoseconds, and the
+coupling of the new wires moves the clock arrival at other sinks by less than 1 ps.
+
+The spares used on each block, 39 in 9 clusters (the ECO tables give every pin):
+
+======================================= ============================================ ========== ==========
+Use                                     Cells                                        1.06 GHz   1.15 GHz
+                                                                                     cluster    cluster
+======================================= ============================================ ========== ==========
+``tile_error[0]``                       flip-flop, AOI22, OAI21, NAND2, AND2         21         21
+``tile_error[1]``                       flip-flop, AOI22, OAI21, NAND2, inverter     24         34
+copy of ``use_half``, tile select       flip-flop, XOR2, AND2, inverter, AOI22,      18         33
+                                        BUFx2
+``source_bad``                          flip-flop, AOI22, NAND2 x2, XOR2, inverter,  32         23
+                                        BUFx2
+``job_tile_error``                      flip-flop, inverter, BUFx2 (result bit 28)   41         31
+hold delay of ``job_tile_error``        inverter pair, BUFx2                         20         44
+``job_source_error``                    flip-flop, inverter, BUFx2 (result bit 29)   47         36
+hold delay of ``job_source_error``      inverter pair, BUFx2                         15         37
+ID value                                AND2, inverter, NOR2, OR2                    9          3
+======================================= ============================================ ========== ==========
+
+The flip-flops are ``SDFHx1_ASAP7_75t_R`` with their scan inputs tied low. The memory-side ones clock
+from leaf nets of the memory branch, the job registers from a leaf net below ``job_malformed``'s clock
+gate. Each flip-flop comes from a different cluster, so every register keeps an unused spare flip-flop
+within 30 um. The D pins of ``res_data[28]``, ``res_data[29]``, ``prdata[0]`` and ``prdata[1]`` move to
+new nets, and the two tie cells that held ``res_data[28]`` and ``[29]`` low are left driving nothing. The
+list of spares in the hand-off views gives every spare's state and the nets of its used pins.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.4's blocks into ``build/eco3/handoff/`` (1.06 GHz) and
-``build/g1150/eco2/handoff/`` (1.15 GHz) from the spare databases, those of release 1.3's blocks into
-``build/eco2/handoff/`` and ``build/g1150/eco1/handoff/`` from the swapped databases, and those of
-release 1.1 and of release 1.2's grade into ``build/eco1/handoff/`` and ``build/g1150/handoff/``. ``make
-handoff-check`` reads all six sets back and checks that each pin order equals that of release 1.0, which
-``make handoff-1.0`` writes into ``build/handoff/``. The sets have the same files, and each file belongs
-to its own block only; the GDS of a release 1.3 or 1.4 block holds the cells of every flavour it uses.
-Release 1.4's sets also hold the list of spares, which the check compares with the final database. None
-of them is committed.
+``make handoff`` writes the views of release 1.5's blocks into ``build/eco4/handoff/`` (1.06 GHz) and
+``build/g1150/eco3/handoff/`` (1.15 GHz) from the ECO databases, those of release 1.4's blocks into
+``build/eco3/handoff/`` and ``build/g1150/eco2/handoff/`` from the spare databases, those of release
+1.3's blocks into ``build/eco2/handoff/`` and ``build/g1150/eco1/handoff/`` from the swapped databases,
+and those of release 1.1 and of release 1.2's grade into ``build/eco1/handoff/`` and
+``build/g1150/handoff/``. ``make handoff-check`` reads all eight sets back and checks that each pin order
+equals that of release 1.0, which ``make handoff-1.0`` writes into ``build/handoff/``. The sets have the
+same files, and each file belongs to its own block only; the GDS of a block from release 1.3 on holds the
+cells of every flavour it uses. The sets of releases 1.4 and 1.5 also hold the list of spares, which the
+check compares with the final database; release 1.5's lists also give each spare's state and the nets of
+its used pins. None of the sets is committed.
 
 =========================== ================================================================================
 File                        Content
@@ -143,7 +227,7 @@ File                        Content
 ``wms.SS.spef``, TT, FF     Parasitics of the SS, TT and FF extraction corners
 ``wms.func.SS.sdc`` etc.    Standalone constraints for each mode (``func``, ``shift``) and corner (SS, FF)
 ``wms.pin_order.csv``       Every port with its direction, edge, layer and centre, in order along each edge
-``wms.spares.csv``          Release 1.4 only: every spare cell with its master, place and tie net
+``wms.spares.csv``          Releases 1.4 and 1.5 only: every spare cell with its master, place and tie net
 =========================== ================================================================================
 
 The list of spares has one row for each spare cell, the tie cells included:
@@ -156,6 +240,8 @@ Column                 Content
 ``x_um``, ``y_um``     Lower-left corner of the placed cell from the block's origin, in um
 ``orient``             Orientation, ``R0`` or ``MX`` (DEF ``N`` or ``FS``)
 ``tie_net``            The cluster's tie net, ``spare_<c>_lo``
+``state``              Release 1.5 only: ``used`` or ``unused``
+``used_pins``          Release 1.5 only: each used pin with the net it joins (``A=net``), separated by spaces
 ====================== =========================================================================
 
 The kit has one set of RC rules for every corner, so the three SPEF files hold the same parasitics. The
@@ -355,7 +441,8 @@ Every flip-flop of the logic is a scan flip-flop on one of nine chains. Chains 0
 flip-flops (1,482 in chain 0 and 1,483 in each of the others) and chain 8 the 101 ``pclk`` flip-flops. No
 chain crosses a clock domain, and each stage inverts the shifted data, so a chain's output is the inverse
 of its input after an odd number of stages. The 100 spare flip-flops of release 1.4 are on no chain, so
-scan does not test them. In shift, both clocks run at 100 MHz from the tester with ``scan_en`` and
+scan does not test them. In release 1.5 six of them hold the framing flags of the results and a copy of ``use_half``, which scan
+therefore does not test either. In shift, both clocks run at 100 MHz from the tester with ``scan_en`` and
 ``test_mode`` high. In functional operation both must be held low. The constraints cover
 these two modes only.
 
@@ -388,3 +475,5 @@ Known limits
 - The timing models do not carry the reset bounds or the ``test_mode`` path to the reset bypass.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   devices.
+- In release 1.5 the five registers of the framing flags and a copy of ``use_half`` are spare flip-flops on no scan chain, so scan
+  does not test them or the logic that loads them.

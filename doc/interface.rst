@@ -110,7 +110,8 @@ A tile is 128 by 128 luma samples, sent as 1024 beats in raster order. Beat ``k`
 columns ``16*(k mod 8)`` to ``16*(k mod 8) + 15``. Sample ``i`` of the beat is ``fill_data[8i+7:8i]``.
 
 A fill always ends after 1024 beats. ``fill_last`` is expected on beat 1023. A ``fill_last`` on any other
-beat, or its absence on beat 1023, sets the fill error bit of STATUS and changes nothing else.
+beat, or its absence on beat 1023, is a framing error of the tile. It sets the fill error bit of STATUS and
+the ``tile_error`` flag of the result of the job that uses the tile, and changes nothing else.
 
 Tiles are written alternately into half A and half B, starting with A after a core reset. A fill waits,
 with ``fill_ready`` low, until its half is free. Jobs take the halves in the same order, so job ``n`` uses
@@ -130,36 +131,50 @@ row ``2k`` and samples 8 to 15 are row ``2k + 1``. For wider blocks a beat holds
 
 A source load belongs to the oldest job that has been fully received and has no source yet. It is accepted
 only while such a job is held, and its beat count follows that job's size. The source is single-buffered,
-so ``src_ready`` stays low from the last beat until that job's search ends. ``src_last`` is checked as for
-fills and sets the source error bit of STATUS.
+so ``src_ready`` stays low from the last beat until that job's search ends. ``src_last`` is expected on
+the load's final beat, beat ``w*h/16 - 1`` counting from 0. A ``src_last`` on any other beat, or its
+absence on the final beat, is a framing error of the load. It sets the source error bit of STATUS and the
+``source_error`` flag of that job's result, and changes nothing else.
 
 Result
 ------
 
 One result is returned for every job, in job order.
 
-========= ========== =================================================================
-Bits      Field      Meaning
-========= ========== =================================================================
-15:0      tag        The job's tag
-23:16     scored     Candidates whose distortion was computed
-24        valid      A valid model was found
-25        nofit      The least-squares determinant was zero and the search started from the identity model
-26        clamped    The returned model's footprint was clamped at the tile edge
-27        malformed  The job was malformed
-31:28     zero
-63:32     sse        Distortion of the returned model over the whole block, ``FFFF_FFFF`` with no valid model
-95:64     p0         Horizontal translation, signed, sign-extended from 24 bits
-127:96    p1         Vertical translation, likewise
-159:128   p2         Affine parameter 2, signed, sign-extended from 18 bits
-191:160   p3         Affine parameter 3, likewise
-223:192   p4         Affine parameter 4, likewise
-255:224   p5         Affine parameter 5, likewise
-========= ========== =================================================================
+========= ============ =================================================================
+Bits      Field        Meaning
+========= ============ =================================================================
+15:0      tag          The job's tag
+23:16     scored       Candidates whose distortion was computed
+24        valid        A valid model was found
+25        nofit        The least-squares determinant was zero and the search started from the identity model
+26        clamped      The returned model's footprint was clamped at the tile edge
+27        malformed    The job was malformed
+28        tile_error   The fill that wrote the job's tile had a framing error
+29        source_error The job's source load had a framing error
+31:30     zero
+63:32     sse          Distortion of the returned model over the whole block, ``FFFF_FFFF`` with no valid model
+95:64     p0           Horizontal translation, signed, sign-extended from 24 bits
+127:96    p1           Vertical translation, likewise
+159:128   p2           Affine parameter 2, signed, sign-extended from 18 bits
+191:160   p3           Affine parameter 3, likewise
+223:192   p4           Affine parameter 4, likewise
+255:224   p5           Affine parameter 5, likewise
+========= ============ =================================================================
 
 With no valid model the parameters are those of the start model. A malformed job returns its tag, the
-malformed flag and ``sse = FFFF_FFFF``, with every other field zero. ``res_data`` is held while
-``res_valid`` is high and ``res_ready`` is low.
+malformed flag, ``tile_error``, ``source_error`` and ``sse = FFFF_FFFF``, with every other field zero. Its
+two framing flags report the tile and the source load that it consumed (section Job). ``res_data`` is held
+while ``res_valid`` is high and ``res_ready`` is low.
+
+The two framing flags belong to the result's own job. They are taken when the job's search starts, at
+which point its tile is complete and its source loaded, and they stay with the job until its result is
+taken. A fill of the freed half or a new source load, started or completed while the result is held by
+back-pressure, does not change them. STATUS bits 8 and 9 still record every framing error since the last
+core reset, and the flags tell which jobs were affected.
+
+Releases 1.0 to 1.4 return bits 28 and 29 as zero. Software tells the releases apart by the revision in
+the low byte of ID (0x02 from release 1.5, 0x01 before).
 
 APB registers
 -------------
@@ -170,7 +185,7 @@ Addresses are byte addresses with bits 1:0 zero.
 ======= ========= ======== =========================================================================
 Address Register  Access   Fields
 ======= ========= ======== =========================================================================
-0x000   ID        RO       ``574D_5301``
+0x000   ID        RO       ``574D_5302``, bits 7:0 the revision (0x02). Releases 1.0 to 1.4 read ``574D_5301``
 0x004   SEARCH    RW       2:0 ``STEPS`` (reset 4), 21:8 ``INIT_STEP`` (reset 64), other bits read 0
 0x008   STATUS    RO, core 0 busy, 1 half A full, 2 half B full, 3 source loaded, 8 fill error, 9 source error
 0x00C   JOBS_DONE RO, core Results produced since the last core reset
@@ -212,15 +227,18 @@ two ``pclk`` cycles.
 
 A core reset discards every job, tile, source block and result held, clears STATUS and JOBS_DONE, and
 raises a configuration-needed level that the APB domain answers by transferring the whole register set.
-The SEARCH register keeps its value. ``job_ready``, ``fill_ready`` and ``src_ready`` are low during reset
-and rise only when the logic behind them runs. ``job_ready`` also waits for the configuration transfer.
+The SEARCH register keeps its value. The framing flags of the discarded tiles and source loads are
+cleared, so every result after the reset carries flags of fills and source loads that started after it.
+``job_ready``, ``fill_ready`` and ``src_ready`` are low during reset and rise only when the logic behind
+them runs. ``job_ready`` also waits for the configuration transfer.
 A beat offered in the first cycle after reset ends is not lost: it waits for ready. All of this holds for a
 core reset that a single ``clk`` edge samples, with the engine idle or busy. In release 1.0 such a reset
 with the engine idle did not reach the gated flip-flops, which kept their state (JOBS_DONE kept its count).
 
 An APB reset returns SEARCH to its reset value and transfers it to the core. An access in progress is
 dropped, and ``pready`` is low during reset. The core keeps running, so ``job_ready`` is not held for this
-transfer, and jobs whose header is accepted before it lands use the old values.
+transfer, and jobs whose header is accepted before it lands use the old values. STATUS, JOBS_DONE and the
+framing flags are held in the core and do not change at an APB reset.
 
 The two resets may overlap. When an APB reset acts between the end of a core reset and the core's
 acknowledge of the configuration transfer that answers it, the core takes the registers' reset values
@@ -252,4 +270,6 @@ Job whose tile or source has not arrived     Waits, its search starts when both 
 Job with every candidate rejected            Waits for its tile and source, then returns no valid model
 SEARCH write while a job is searched         The running and held jobs keep their settings
 Result not taken                             The next search runs, and its result waits in the controller
+Fill of a freed half, result held            Proceeds, and the held result keeps its own ``tile_error``
+Source load, previous result held            Proceeds, and the held result keeps its own ``source_error``
 ============================================ ==============================================================

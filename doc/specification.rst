@@ -505,6 +505,287 @@ and its clock pin is on its cluster's tie net.
 The measured outcome is recorded in the run record of the spare stage (run spare-1) and in the release
 record (run release-1.4).
 
+Metal-only ECO
+--------------
+
+Release 1.5 uses the spares of release 1.4 for a functional change made in the metal layers alone, as
+after tape-out. The 1.06 GHz block becomes configuration ``wms_eco4`` (from ``wms_eco3``) and the 1.15 GHz
+grade ``wms_1150_eco3`` (from ``wms_1150_eco2``). No cell is added, removed, moved or resized and the fill
+stays. The base layers of release 1.4 therefore stand, and only the wires and vias of the signal layers
+change.
+Releases 1.0 to 1.4 stay buildable byte for byte.
+
+Up to release 1.4 a framing error on the fill or source port only sets a STATUS bit, which stays set until
+a core reset, and no result shows which job's tile or source was damaged. Software therefore has to
+distrust every later result. Each result now carries the framing flags of its own job's tile and source
+load, ``tile_error`` (bit 28) and ``source_error`` (bit 29), and the ID register reads ``574D_5302``, whose
+low byte is the revision. What the ports show is given in the interface document, sections Result and APB
+registers.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 52
+
+   * - Register
+     - Unit
+     - Clock
+     - Loads
+   * - ``tile_error[h]``, h = 0, 1
+     - reference buffer
+     - ``clk_mem``
+     - Set by a fill beat of half h whose ``fill_last`` disagrees with beat 1023. Cleared by the release
+       of half h (``tile_release`` with the release pointer on h) and by core reset.
+   * - ``source_bad``
+     - source buffer
+     - ``clk_mem``
+     - Set by a source beat whose ``src_last`` disagrees with the load's final beat. Cleared by
+       ``src_release`` and by core reset.
+   * - ``job_tile_error``, ``job_source_error``
+     - controller
+     - ``clk_search``
+     - At ``take_job``, with ``job_malformed``, from ``tile_error[tile_half]`` and ``source_bad``. No
+       reset.
+   * - ``res_data[28]``, ``res_data[29]``
+     - result port
+     - ``clk_search``
+     - Existing flip-flops, loaded at each push from ``res_word[28]`` and ``res_word[29]``, which are the
+       two job registers. Up to release 1.4 their D pins are tied low.
+
+A set and a release of the same half cannot meet, because a half takes fill beats only after its
+release. ``source_bad`` clears at ``src_release`` rather than on the first beat of the next load. No
+source beat can arrive between a release and the next load. The value at ``take_job`` is the same, and
+the clear uses an existing net where a first-beat clear would need an 8-bit compare.
+
+The flags are taken at ``take_job`` because the controller releases a job's tile and source at the end of
+its search, before the result is pushed (``tile_release`` and ``src_release`` in ``ST_DROP`` or at
+``search_end``), and the push waits in ``ST_PUSH`` while ``res_full`` is high. Under back-pressure a fill
+of the freed half, or a new source load, can start and end before the result leaves, so a flag read at
+the push could belong to the next job. ``take_job`` needs ``tile_avail`` (the half full) and
+``src_loaded``, so both framing outcomes are final when they are taken, and the flags stay job constants
+like the tag and the malformed flag. A malformed job takes them in the same way, since it consumes a
+tile and a source load.
+
+A core reset clears ``tile_error`` and ``source_bad``. The job registers have no reset, like the other
+job constants, and load at the next ``take_job``. A result after the reset therefore carries the flags of
+fills and source loads made after it. An APB reset reaches none of these registers.
+
+Patch and ECO table
+~~~~~~~~~~~~~~~~~~~
+
+The RTL change is a second patch on release 1.1's sources, ``eco/wms_eco4.patch``, which make applies to
+a copy. The frozen sources and scripts stay as they are. The patch also changes ``ID_VALUE`` in the APB
+block. Its synthesis is the reference netlist for equivalence (``files.synth``) and is not laid out. In
+that synthesis the two job registers sit behind the same inferred clock gate as ``job_malformed``, and the
+three buffer flags behind the memory root gate alone, as ``fill_error`` and ``src_error`` do.
+
+No tool computes a functional patch of a routed layout, so the ECO is written as a table for each block,
+``eco/wms_eco4_table.csv`` and ``eco/wms_1150_eco3_table.csv``, with one row a connection:
+
+=============== ==========================================================================================
+Column          Content
+=============== ==========================================================================================
+``instance``    A spare (``spare_<c>_<cell>``), or an existing flip-flop whose D pin moves
+``pin``         The pin
+``from_net``    The net that the pin leaves, the cluster's tie net for a spare input, empty for an open output
+``to_net``      The net that the pin joins, an existing net of the layout or a new one (``eco4_*``)
+``reason``      The register or term of the patch that the connection builds
+=============== ==========================================================================================
+
+``flow/eco4_table.py`` writes both tables from the start layouts, and ``make eco4-table-check`` shows that
+the committed tables are its output. The generator holds the patch's next-state functions written in
+the spare cell types, one group of gates to a cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Group
+     - Function in spare cells
+     - Cells
+   * - ``tile_error0``
+     - ``tile_error[0]``: AOI22 of its own QN with the half-0 set term, and the clear term twice; the
+       clear is an OAI21 of ``tile_release``'s QN, ``release_half`` and the reset's complement; the set
+       is a NAND2 of the mismatched beat (an AND2 of ``fill_beat`` and the existing mismatch net) and
+       ``fill_pin_half``'s QN
+     - SDFHx1, AOI22, OAI21, NAND2, AND2
+   * - ``tile_error1``
+     - ``tile_error[1]`` in the same form, with ``release_half``'s QN and ``fill_pin_half`` made by an
+       inverter from its QN
+     - SDFHx1, AOI22, OAI21, NAND2, INVx1
+   * - ``tile_select``
+     - a copy of ``use_half`` (XOR2 of its QN with ``tile_claim``'s QN, AND2 with the reset's
+       complement), an inverter, the AOI22 that selects ``tile_error[use_half]``, and a BUFx2 for the
+       long net to the job register
+     - SDFHx1, XOR2, AND2, INVx1, AOI22, BUFx2
+   * - ``source_bad``
+     - AOI22 of its own QN with the set term (NAND2 of ``src_beat`` and an XOR2 of the QN of
+       ``src_word_last`` and ``src_word_final``) and the clear term (NAND2 of the reset's complement and
+       ``src_release``'s QN); an inverter and a BUFx2 drive ``source_bad`` to the job register
+     - SDFHx1, AOI22, NAND2 x2, XOR2, INVx1, BUFx2
+   * - ``job_tile_error``, ``job_source_error``
+     - the job register, an inverter from its QN and a BUFx2 that drives the result-flag net (review V3)
+     - SDFHx1, INVx1, BUFx2 each
+   * - two hold groups
+     - a BUFx2 and an inverter pair in front of each job register's D pin
+     - BUFx2, INVx1 x2 each
+   * - ``id_revision``
+     - AND2 of prdata's load enable and the ID read's select; bit 0's next value through an inverter and
+       a NOR2 with it, bit 1's through an OR2 with it
+     - AND2, INVx1, NOR2, OR2
+
+Every existing net that a gate reads is found by its function. The generator traces the cone of each
+candidate net back to flip-flops and ports and keeps it only when it equals the RTL expression of the
+signal on every assignment of the named registers (on 4,000 random assignments for the two APB terms,
+whose cones reach 18 and 25 leaves); of the candidates it takes the one nearest the cluster. A few nets
+that passed the function but failed the tap budget or the route are named in ``flow/eco4.mk``, with the
+reason, and left out. Four existing flip-flops have their D pins moved: ``res_data[28]`` and
+``res_data[29]``, whose tie cells are left driving nothing, and ``prdata[0]`` and ``prdata[1]``. Sign-off's
+equivalence proves the result, with ``equiv`` against the patch's synthesis and ``rtl`` against the
+patched RTL.
+
+``use_half`` lies on the path of ``take_job``, which binds at 14.6 ps from the grade's worst slack, and a
+tap of its register cost 46 ps there by the pre-route estimate. The select therefore reads a copy of
+``use_half`` in a spare flip-flop on a memory leaf, which toggles on ``tile_claim`` and clears on reset as
+``use_half`` does, and which equivalence matches as a cloned register. The job registers' gated leaves
+are late against the memory branch, and the short paths from the tile flags, the copy and
+``source_bad`` into them missed hold by 16 ps before the buffer and inverter pair went in.
+
+The spares are chosen by cluster, nearest first to each group's registers in the order above, and a
+cluster gives one group its cells, so at most one flip-flop is taken from a cluster and every register
+keeps an unused spare flip-flop within 30 um. Each block uses 39 spares in 9 clusters, with 115
+connections. The two job registers take the clusters nearest the buffer of their clock leaf rather than
+those nearest ``job_malformed``'s register, because a clock pin wired from a distant leaf buffer missed
+sign-off's 60 ps limit on clock transition. In the 1.06 GHz block that buffer stands near (193, 138) um
+and the ``res_data[28]`` and ``[29]`` flip-flops near (69, 157) um, so each result-flag net runs about
+140 um. A spare INVx1 would drive such a net beyond the limit of 320 ps, and a ``BUFx2`` drives it within
+it.
+
+Clock leaves
+~~~~~~~~~~~~
+
+A used spare flip-flop's clock pin leaves its tie net and joins a leaf net of the gated clock whose
+enable covers every cycle in which the register loads. No clock cell is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Registers
+     - Leaf net
+     - Why the gate is open when they load
+   * - ``job_tile_error``, ``job_source_error``
+     - A leaf net below the inferred gate of ``job_malformed``'s register group
+     - Its gate opens at ``take_job``, the only cycle in which they load, and ``job_malformed`` loads
+       in the same cycle.
+   * - ``tile_error[1:0]``, ``source_bad``, the copy of ``use_half``
+     - A leaf net of the memory branch with no gate below the root gate, the one nearest the cluster
+     - The memory root gate opens on every fill or source beat, on the release of a tile or source, on
+       ``tile_claim`` and on reset. ``fill_error`` and ``src_error`` already load on the beats,
+       ``half_state`` on the releases and ``use_half`` on the claims, from the same root gate.
+
+The generator checks that only buffers lie between the gate and each leaf. A leaf whose sinks lie within
+2 ps of the block's worst setup slack is left out by name: two of the three leaves below
+``job_malformed``'s gate in the 1.06 GHz block and one of the two in the grade. Each new sink loads its
+leaf net and moves the clock arrival at the leaf's other sinks; the stage reports the change at each
+loaded leaf, with a tolerance that the clock comparison with release 1.4 holds it to.
+
+Tap budget
+~~~~~~~~~~
+
+A tap loads an existing net with its branch wire and the new pin, and slows every path through the net.
+After release 1.3's swap 10,717 nets of the 1.06 GHz block and 11,767 of the grade lie within 10 ps of
+the worst setup slack, so no fixed slack window serves (review V1). Each tapped net is budgeted on its
+own:
+
+.. code-block:: none
+
+   delay added at its loads  <=  slack_net - (slack_worst - 1 ps)
+
+``slack_net`` is the routed setup slack at the net's loads before the edit and ``slack_worst`` the
+block's, so a tapped path may fall at most to 1 ps below the block's worst, the bound of the timing
+target. The added delay is timed, not estimated by hand: the stage times the design with every unchanged
+net on its routed parasitics and the changed nets on placement estimates, once before the edit and once
+after it, and takes the change in slack at the net's old loads. The estimator's own error is then the
+same on both sides. A net of the table's that must be routed again whole (one that loses a pin) is
+estimated whole in both timings, so its new length enters the budget. The stage stops if any tap is over
+its budget, and reports every tap with its loads, routed slack, budget and estimated change of setup and
+hold slack.
+
+Routing
+~~~~~~~
+
+The changed nets are routed in a scratch design from the edited DEF, as in the spare stage: every other
+net's wires become special wires, which the router keeps, and only the changed nets are routed, on M2 to
+M7. A net that only gains pins keeps its wires, and the router adds the branches to its new pins. A net
+that loses a pin (the tie nets of the used clusters, the nets that a moved D pin leaves) is routed again
+whole. Obstructions 0.1 um wide lie beside the wires of nets within 30 ps of the worst setup slack and of
+the clock network, within 5 um of a changed net's pins, except where they would cover a changed net's
+kept wires or the cells whose pins it reaches. The window is wider than the spare stage's 10 ps because
+in the grade a new wire beside a 7 fF net of an INVx1 outside that window added 1.6 fF of coupling and
+took 19 ps off a path 19 ps from the worst.
+
+The new wires still cross and pass clock wires, and their coupling moves the clock arrival at sinks of
+about 300 leaves that gain no sink, by at most 0.65 ps (1.06 GHz) and 0.77 ps (grade) at SS. A wider
+gap of 0.25 um beside the clock wires brought the first down to 0.25 ps but left the grade's route with
+violations at the spares' pins, so it was not kept. The clock comparison with release 1.4 therefore
+allows every sink off the loaded leaves to move by up to 1 ps, the change that the release allows on
+setup and hold, and the sinks of the loaded leaves within the tolerance that the stage gives for each. Where the router leaves a violation against a held net, a
+second pass frees that net too, which then keeps its wires where the router allows and counts among
+the changed nets. Only the routed nets' wires are spliced into the database, which keeps M2 to M7, and
+no fill cell is removed or added. Hold on the new paths is mended with spare buffers and inverter pairs
+only.
+
+The ECO stage repeats exactly at a pinned thread count. Its report gives the table applied, the nets
+changed, each new pin with its setup and hold slack, the clock leaves loaded with their change of
+arrival, and the worst setup, hold and slew against limit before and after. It writes the database, DEF,
+netlist, SPEF, GDS and the list of loaded leaves with their tolerances.
+
+Scan
+~~~~
+
+The five new registers and the copy of ``use_half`` are used spare flip-flops, which are on no scan chain. Scan therefore does not
+test them, and their state cannot be shifted out. This is a weakness of the release, listed in the
+integration notes' known limits. The layout check passes a flip-flop on no chain only when it is a spare
+whose clock pin is on its tie net, or a used spare that the ECO table names and whose clock pin is on the
+table's leaf net.
+
+Budgets and checks
+~~~~~~~~~~~~~~~~~~
+
+The configurations ``wms_eco4`` and ``wms_1150_eco3`` hold the goals ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` at 0, and ``nets_rerouted`` at exactly the ECO's count of changed
+nets. Their frozen items keep ports, pins, pin order, outline, placement, ``base_layers`` (the same cells
+in the same places, fill included), layers M8 and M9 with their vias, and the clock tree with one
+``except`` entry, ``spare_*``, because the used spare flip-flops show as added sinks. Logic is not frozen.
+
+Every target holds on both ECO layouts, with setup at SS and hold at FF within 1 ps of release 1.4's
+sign-off figures or better (setup +11.46 ps and +2.44 ps, hold +8.92 ps and +10.90 ps, for the 1.06 GHz
+block and the grade). Leakage changes only by the states of the used spares, whose inputs are no longer
+all low. The grade's leakage target holds, and the 1.06 GHz block's open leakage row moves to a key of
+the new block with its new figure. The idle ratio, static drop, bank latency, candidate loop and
+bench cycles are those of release 1.4. Clock skew and insertion delay are release 1.4's except at the
+loaded leaves, whose change the stage reports.
+
+The spare check reads the ECO table (review V2). Every used spare's pins must be on the nets that the
+table gives, every unused spare stays tied with its outputs open, and the 30 um rule counts only unused
+spare flip-flops. The clock comparison with release 1.4 allows the change at the loaded leaves within the
+tolerance that the stage reports for each, new sinks only where the table puts them, and up to 1 ps at
+every other sink (section Routing above). The hand-off list of spares gives each spare's state and the
+net of each used pin.
+
+The patched testbench compares both flags with the reference model in every run. It adds framing errors
+on beat 0, on a middle beat and on beat 1023 of a fill, and an absent ``fill_last``, a clean refill of
+the same half after an error, errors on alternate halves, refills of the freed half with and without an
+error and a new source load while a result is held by back-pressure, a source framing error followed by
+a clean load, errors in a malformed job's tile and source, a core reset after an error, an APB reset in
+mid-traffic, and a read of ID. The patched testbench must fail on release 1.4's sources.
+
+The measured outcome goes into the record of the ECO stage's development run (run eco4-1) and the
+release record (run release-1.5).
+
 Verification
 ------------
 

@@ -43,6 +43,15 @@ Within ``make signoff`` the spare stage took 95 s on the 1.06 GHz block and 88 s
 threads, views included). The configurations of earlier releases (``make signoff-release13``, ``make
 signoff-earlier``) were not run.
 
+Lock
+----
+
+``signoff lock`` in the release clone compared 64 locked files and passed. The lock has since gained the
+limits of release 1.5's two configurations, so a later run of ``make signoff`` on commit 6984fa3 fails
+``lock`` on both configurations for files that the commit predates, while every other check reads as in
+this record. A re-run of the tagged commit is compared with the lock as it stood at this release, the 64
+files, and ``signoff lock`` on 6984fa3 beside that lock passes.
+
 Byte-for-byte check of the released builds
 ------------------------------------------
 

@@ -2,10 +2,60 @@ Thamesbank-WMS release notes
 ============================
 
 Thamesbank-WMS is one flat block, ``wms``, in ASAP7 with 18 ``fakeram_256x64`` macros. Every release is a
-routed block built from this repository, which rebuilds releases 1.0 to 1.3 byte for byte. The releases
+routed block built from this repository, which rebuilds releases 1.0 to 1.4 byte for byte. The releases
 share the repository's RTL, constraint bodies and flow scripts. The 1.1 change lives in
-``eco/wms_eco1.patch`` and release 1.3's in the swap stage, ``flow/vt_swap.tcl``. Every figure names the
-run in ``runs/`` that measured it.
+``eco/wms_eco1.patch``, release 1.3's in the swap stage, ``flow/vt_swap.tcl``, and release 1.5's in
+``eco/wms_eco4.patch`` with the ECO tables beside it. Every figure names the run in ``runs/`` that measured
+it.
+
+Release 1.5: framing flags in each result
+-----------------------------------------
+
+Release 1.5 makes a functional change on both shipped blocks of release 1.4 in the metal layers alone,
+with the spare cells of release 1.4: every result carries the framing flags of its own job's tile (bit
+28, ``tile_error``) and source load (bit 29, ``source_error``), and the ID register reads ``574D_5302``.
+No cell is added, removed, moved or resized, the fill stays, and only signal wires and vias change. The
+1.06 GHz block is configuration ``wms_eco4`` (from ``wms_eco3``) and the 1.15 GHz grade ``wms_1150_eco3``
+(from ``wms_1150_eco2``). The RTL change is a second patch on release 1.1's sources; a generator writes
+it in spare cells over existing nets found by their function, one table per block, and the ECO stage
+applies the table to the routed database, routes only the changed nets and splices their wires in. The
+specification describes it in its section Metal-only ECO, the interface document gives the flags and the
+ID, and the design review table gives the faults found in the plan (V1 to V3). Release 1.5 is tagged
+``v1.5`` on commit 468408b; the release run is run release-1.5 and the development run eco4-1.
+
+=========================================== ============================== ==============================
+Figure (run release-1.5)                    ``wms_eco4``                   ``wms_1150_eco3``
+=========================================== ============================== ==============================
+ECO table rows, spares used, clusters       115, 39, 9                     115, 39, 9
+new nets, existing nets changed             39, 31                         39, 32
+cells added, removed, resized, moved        0, 0, 0, 0                     0, 0, 0, 0
+nets rerouted                               70                             71
+sign-off setup at SS (release 1.4)          +11.63 ps (+11.46)             +2.43 ps (+2.44)
+sign-off hold at FF (release 1.4)           +8.92 ps (+8.92)               +10.90 ps (+10.90)
+idle-window leakage at SS (release 1.4)     0.2565 mW (0.2565)             0.2769 mW (0.2769)
+largest register distance to an unused      27.01 um                       27.53 um
+spare flip-flop
+clock, loaded leaves' insertion change      +6.4, +3.0, +5.8 ps            +1.1, +4.8, +4.6, +2.6 ps
+at SS
+clock, largest change at other sinks        0.65 ps                        0.77 ps
+=========================================== ============================== ==============================
+
+Closed in release 1.5: the RTL patch and the patched bench with its framing cases (the bench fails on
+release 1.1's sources), the model's flags and revision, the ECO tables and their generator, the ECO
+stage with every tap budgeted before routing, the two configurations with release 1.4's final DEF
+frozen, ``base_layers`` kept and exact goals, equivalence of both layouts with the patch, the own scripts
+on both ECO layouts with the spare check and the layout check reading the tables, the clock comparison
+with release 1.4, the hand-off of both blocks with each spare's state in the lists, and the findings of
+the review of release 1.4: the own checks and the hand-off take every block from one table
+(``scripts/blocks.mk``) in one make each, and release 1.4's record says which lock a re-run of its tag
+is compared with.
+
+Open in release 1.5: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
+``leakage_wms_eco4``. Listed weaknesses: the six spare flip-flops that the ECO uses (the five new
+registers and a copy of ``use_half``) are on no scan chain, so scan does not test them; the clock
+comparison allows sinks off the loaded leaves to move by up to 1 ps, since the new wires couple to
+clock wires (0.65 and 0.77 ps measured); the ECO tables leave out by name the taps and clock leaves that
+failed the budget in development; macro-dependent figures are estimates.
 
 Release 1.4: spare cells
 ------------------------

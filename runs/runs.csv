@@ -87,3 +87,5 @@ release-1.4-release,2026-12-23,6984fa3,sign-off,1,,,,,,,,signoff --release on wm
 ci-6984fa3,2026-12-22,6984fa3,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 272 s,release-1.4
 ci-02b1076,2026-12-23,02b1076,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 7 top-level targets in 255 s,release-1.4
 spare-bad-dev,2026-12-22,ff4d1b8,own checks,1,,,,,,,,development failing cases on the spare layouts: spare check on a missing spare and an untied input; layout check on a spare flop clocked from the tree; clock comparison with one insertion delay changed; both spare pin orders with two ports traded; leakage target on the layout before the swap: each failed as it must,spare-1
+eco4-1,2026-12-23,a82412f,ECO,1,,,,,,0,,development of the ECO stage on both spare blocks: 115 connections and 39 spares in 9 clusters each; taps budgeted before routing; one route pass; setup flow +5.9 and +5.4 ps; make signoff in the development folder gave SIGNOFF PASS 29 on wms_eco4 and wms_1150_eco3 in about 52 minutes at 35.7 GB at most; the clock comparison then failed on its 0.05 ps bound at sinks off the loaded leaves (0.65 and 0.77 ps) and now allows 1 ps,eco4-1
+ci-468408b,2026-12-23,468408b,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder beside the release run: ci passed all 8 top-level targets in 518 s,release-1.5

@@ -105,6 +105,28 @@ against 0.2491 mW, the row ``leakage_wms_eco4``) and PASS 8 on the grade; the sp
 spares used and at most 27.01 um and 27.53 um from a register to an unused spare flip-flop. That run's
 clock comparison failed on the 0.05 ps bound above; with the 1 ps bound it passes on the same layouts.
 
+Bench, mutants and coverage
+---------------------------
+
+The patched bench (``eco/wms_eco4_tb.patch``) was run through sign-off with ``--only
+lock,design,bench`` at 943 ps and at 870 ps (10 runs each, every one passing), and with ``coverage`` and
+``mutants`` at 943 ps. The framing run's 31 results matched the model with no flag 14 times,
+``tile_error`` alone 7, ``source_error`` alone 5 and both 4; the malformed run's 14, 1, 1 and 1. Line
+coverage was 99.23% (2,067 of 2,083) and branch coverage 99.37% (1,099 of 1,106), and no line of the new
+logic is uncovered; the set branch of ``tile_error`` was taken 17 times, its release clear 262 times and
+the set branch of ``source_bad`` 14 times. ``bench_subblock_cycles`` stayed 120.38.
+
+Sign-off's mutants: 28 of 30 caught over all modules and 15 of 20 in control logic (one proved
+equivalent, one set aside), and none of its draw fell in the new logic. Seven faults made by hand in a
+scratch copy of the RTL each failed the framing run: reset or release not clearing ``tile_error``, the
+flag of half 0 always taken, the final beat compared with 1022, reset or release not clearing
+``source_bad``, and the flags read at the push instead of at ``take_job``. The survivors are those of
+release 1.4's run; four lie in changed modules but outside the new logic (``wms_srcbuf`` ``|ce_q`` stuck
+at 0, ``wms.sv`` ``addr_busy`` stuck at 1, ``wms_refbuf`` bank 7's read select stuck at 1, ``wms_ctrl``
+``walk_step``'s level bit), and no better test was written for them in this release. The patched bench
+run on release 1.1's sources failed as it must (``make eco4_bench_base``: the ID read gave 574d5301 and the
+first flagged tile's result carried no flag).
+
 Not checked in development
 --------------------------
 

@@ -21,7 +21,11 @@ it in spare cells over existing nets found by their function, one table per bloc
 applies the table to the routed database, routes only the changed nets and splices their wires in. The
 specification describes it in its section Metal-only ECO, the interface document gives the flags and the
 ID, and the design review table gives the faults found in the plan (V1 to V3). Release 1.5 is tagged
-``v1.5`` on commit 468408b; the release run is run release-1.5 and the development run eco4-1.
+``v1.5`` on commit 468408b; the release run is run release-1.5 and the development run eco4-1. From a
+clean clone of that commit ``make signoff`` gave SIGNOFF PASS on both configurations (29 and 30 checks)
+and exited 0 in 4,921 s. ``--release`` gave SIGNOFF PASS on ``wms_eco4`` (30) and SIGNOFF FAIL on
+``wms_1150_eco3``, whose ``rtl`` check left the spare copy of ``use_half`` and the job register it feeds
+unpaired and found ``res_data[28]`` differing from the RTL.
 
 =========================================== ============================== ==============================
 Figure (run release-1.5)                    ``wms_eco4``                   ``wms_1150_eco3``
@@ -50,8 +54,8 @@ the review of release 1.4: the own checks and the hand-off take every block from
 (``scripts/blocks.mk``) in one make each, and release 1.4's record says which lock a re-run of its tag
 is compared with.
 
-Open in release 1.5: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
-``leakage_wms_eco4``. Listed weaknesses: the six spare flip-flops that the ECO uses (the five new
+Open in release 1.5: the grade's ``--release`` run (``rtl`` as above); the 1.06 GHz block's leakage
+target, 0.2565 mW against 0.2491 mW, held by the row ``leakage_wms_eco4``. Listed weaknesses: the six spare flip-flops that the ECO uses (the five new
 registers and a copy of ``use_half``) are on no scan chain, so scan does not test them; the clock
 comparison allows sinks off the loaded leaves to move by up to 1 ps, since the new wires couple to
 clock wires (0.65 and 0.77 ps measured); the ECO tables leave out by name the taps and clock leaves that

@@ -89,3 +89,6 @@ ci-02b1076,2026-12-23,02b1076,ci,1,,,,,,,,.ci/run on a clean clone with an empty
 spare-bad-dev,2026-12-22,ff4d1b8,own checks,1,,,,,,,,development failing cases on the spare layouts: spare check on a missing spare and an untied input; layout check on a spare flop clocked from the tree; clock comparison with one insertion delay changed; both spare pin orders with two ports traded; leakage target on the layout before the swap: each failed as it must,spare-1
 eco4-1,2026-12-23,a82412f,ECO,1,,,,,,0,,development of the ECO stage on both spare blocks: 115 connections and 39 spares in 9 clusters each; taps budgeted before routing; one route pass; setup flow +5.9 and +5.4 ps; make signoff in the development folder gave SIGNOFF PASS 29 on wms_eco4 and wms_1150_eco3 in about 52 minutes at 35.7 GB at most; the clock comparison then failed on its 0.05 ps bound at sinks off the loaded leaves (0.65 and 0.77 ps) and now allows 1 ps,eco4-1
 ci-468408b,2026-12-23,468408b,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder beside the release run: ci passed all 8 top-level targets in 518 s,release-1.5
+release-1.5,2026-12-23,468408b,sign-off,1,,,,,,,,make signoff in a clean clone: exit 0 in 4921 s at 36.9 GB at most; wms_eco4 SIGNOFF PASS 29 (records) and wms_1150_eco3 SIGNOFF PASS 30; own checks OPEN (leakage only) and PASS 8; clock comparison PASS on both; releases 1.0 to 1.4 byte for byte,release-1.5
+release-1.5-handoff,2026-12-23,468408b,hand-off,1,,,,,,,,make handoff handoff-check in the release clone: eight blocks read back; spare lists of both ECO blocks with state and used pins equal their databases; pin orders equal 1.0's; 596 s; failing cases failed as they must except two of release 1.4's set that could not run (74 s),release-1.5
+release-1.5-release,2026-12-23,468408b,sign-off,1,,,,,,,,signoff --release side by side in the release clone: wms_eco4 SIGNOFF PASS 30 (3443 s); wms_1150_eco3 SIGNOFF FAIL on rtl (spare copy of use_half and job_tile_error unpaired; res_data[28] differs) after passing it in make signoff; peak 38.2 GB; no build file rewritten,release-1.5

@@ -110,9 +110,10 @@ layout and netlist, passed 5 of 6::
             note: 2 registers of the final netlist have no partner: spare_31_ff0, spare_33_ff0
 
 ``spare_33_ff0`` is the grade's copy of ``use_half`` and ``spare_31_ff0`` its ``job_tile_error``, which
-the RTL names ``res_word[28]``. The copy equals ``use_half`` only from a reset, and the RTL has no
-register of its own for it, so the check cannot pair it, and the job register and ``res_data[28]``
-behind it then differ wherever the copy and ``use_half`` start apart. ``equiv`` against the patch's
+the RTL names ``res_word[28]``. The cause is inferred and was not checked further: the copy equals
+``use_half`` only from a reset and the RTL has no register of its own for it, so the check may leave it
+unpaired, and the job register and ``res_data[28]`` behind it then differ wherever the copy and
+``use_half`` start apart. ``equiv`` against the patch's
 synthesis passed in both runs. The 1.06 GHz block has the same structure and passed ``rtl`` in both of
 its runs. Not tried in this release: an RTL register for the copy, or a select without one.
 

@@ -93,3 +93,4 @@ release-1.5,2026-12-23,468408b,sign-off,1,,,,,,,,make signoff in a clean clone: 
 release-1.5-handoff,2026-12-23,468408b,hand-off,1,,,,,,,,make handoff handoff-check in the release clone: eight blocks read back; spare lists of both ECO blocks with state and used pins equal their databases; pin orders equal 1.0's; 596 s; failing cases failed as they must except two of release 1.4's set that could not run (74 s),release-1.5
 release-1.5-release,2026-12-23,468408b,sign-off,1,,,,,,,,signoff --release side by side in the release clone: wms_eco4 SIGNOFF PASS 30 (3443 s); wms_1150_eco3 SIGNOFF FAIL on rtl (spare copy of use_half and job_tile_error unpaired; res_data[28] differs) after passing it in make signoff; peak 38.2 GB; no build file rewritten,release-1.5
 ci-0e90e3b,2026-12-23,0e90e3b,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 8 top-level targets in 544 s,release-1.5
+release-1.5-leakage-bad,2026-12-23,468408b,own checks,1,,,,,,,,leakage-limit-bad in the release clone with LEAKAGE_BAD_POWER=build/eco4/power: the layout before the swap failed the leakage target as it must (0.3378 mW against 0.2491); fe96d9c makes that the default,release-1.5

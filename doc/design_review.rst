@@ -312,7 +312,8 @@ built or run, the row says "not run yet".
        net keeps its wires where the router allows, and a net routed again whole is estimated whole on
        both sides, so its new length enters the budget. Taps over budget in development (the job leaves
        near the worst slack, ``use_half``, two nets of the grade) were replaced, ``use_half`` by a copy in
-       a spare flip-flop.
+       a spare flip-flop, which the patch holds as the register ``tile_select`` so that ``rtl`` and
+       ``equiv`` pair it with a register of the RTL.
      - The ECO stage's report of every tap with its budget (run eco4-1), and sign-off setup on both ECO
        layouts: +11.64 ps and +2.48 ps before the job registers moved to their leaf's buffer (run
        eco4-1), and the release run (release-1.5).
@@ -338,8 +339,8 @@ built or run, the row says "not run yet".
      - Two spare ``BUFx2`` drive the result-flag nets, one from each of two clusters, and three more
        drive the other long nets (the tile select and ``source_bad`` to the job registers). The source
        flag clears at ``src_release``, an existing net, which gives the same value at ``take_job``
-       without an 8-bit compare. The layout needs 39 spares in 9 clusters on each block, with the copy
-       of ``use_half`` and two hold chains that the plan did not count (specification, section
-       Metal-only ECO); the places come from the layout.
+       without an 8-bit compare. The layout needs 39 spares in 9 clusters on each block, with
+       ``tile_select`` (a copy of ``use_half``) and two hold chains that the plan did not count
+       (specification, section Metal-only ECO); the places come from the layout.
      - The ECO table and the stage's report of the spares used by cluster, and sign-off's electrical
        check on both ECO layouts (runs eco4-1 and release-1.5).

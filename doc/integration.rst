@@ -169,8 +169,9 @@ the LEF abstract, the timing models and the constraints have the same form. The 
 parasitics and the timing models are new. An encoder core that has closed its timing against release
 1.4's views must time again with those of release 1.5.
 
-The spares used are on no scan chain. The five new registers and the copy of ``use_half`` are therefore not
-tested by scan, and the chains are those of release 1.4. The six flip-flops join existing leaf nets of the clock tree, and no
+The spares used are on no scan chain. The six new registers (the five of the framing flags and
+``tile_select``, a second copy of the claim pointer ``use_half``) are therefore not tested by scan, and
+the chains are those of release 1.4. The six flip-flops join existing leaf nets of the clock tree, and no
 clock cell is added. Those leaves change in skew and insertion delay by up to a few picoseconds, and the
 coupling of the new wires moves the clock arrival at other sinks by less than 1 ps.
 
@@ -182,7 +183,7 @@ Use                                     Cells                                   
 ======================================= ============================================ ========== ==========
 ``tile_error[0]``                       flip-flop, AOI22, OAI21, NAND2, AND2         21         21
 ``tile_error[1]``                       flip-flop, AOI22, OAI21, NAND2, inverter     24         34
-copy of ``use_half``, tile select       flip-flop, XOR2, AND2, inverter, AOI22,      18         33
+``tile_select`` and the flag select     flip-flop, XOR2, AND2, inverter, AOI22,      18         33
                                         BUFx2
 ``source_bad``                          flip-flop, AOI22, NAND2 x2, XOR2, inverter,  32         23
                                         BUFx2
@@ -441,10 +442,10 @@ Every flip-flop of the logic is a scan flip-flop on one of nine chains. Chains 0
 flip-flops (1,482 in chain 0 and 1,483 in each of the others) and chain 8 the 101 ``pclk`` flip-flops. No
 chain crosses a clock domain, and each stage inverts the shifted data, so a chain's output is the inverse
 of its input after an odd number of stages. The 100 spare flip-flops of release 1.4 are on no chain, so
-scan does not test them. In release 1.5 six of them hold the framing flags of the results and a copy of ``use_half``, which scan
-therefore does not test either. In shift, both clocks run at 100 MHz from the tester with ``scan_en`` and
-``test_mode`` high. In functional operation both must be held low. The constraints cover
-these two modes only.
+scan does not test them. In release 1.5 six of them hold the registers of the framing flags and
+``tile_select``, which scan therefore does not test either. In shift, both clocks run at 100 MHz from
+the tester with ``scan_en`` and ``test_mode`` high. In functional operation both must be held low. The
+constraints cover these two modes only.
 
 Figures handed over
 -------------------
@@ -475,5 +476,5 @@ Known limits
 - The timing models do not carry the reset bounds or the ``test_mode`` path to the reset bypass.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   devices.
-- In release 1.5 the five registers of the framing flags and a copy of ``use_half`` are spare flip-flops on no scan chain, so scan
-  does not test them or the logic that loads them.
+- In release 1.5 the six new registers (the framing flags and ``tile_select``) are spare flip-flops on
+  no scan chain, so scan does not test them or the logic that loads them.

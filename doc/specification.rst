@@ -543,11 +543,17 @@ Registers
      - ``clk_mem``
      - Set by a source beat whose ``src_last`` disagrees with the load's final beat. Cleared by
        ``src_release`` and by core reset.
+   * - ``tile_select``
+     - reference buffer
+     - ``clk_mem``
+     - A second copy of the claim pointer ``use_half``: steps at every ``tile_claim``, cleared by core
+       reset, so it equals ``use_half`` (``tile_half``) in every cycle, which a bench assertion checks. It
+       selects the flag that the controller takes.
    * - ``job_tile_error``, ``job_source_error``
      - controller
      - ``clk_search``
-     - At ``take_job``, with ``job_malformed``, from ``tile_error[tile_half]`` and ``source_bad``. No
-       reset.
+     - At ``take_job``, with ``job_malformed``, from ``tile_error[tile_select]`` (the flag of the half
+       claimed, ``tile_half``) and ``source_bad``. No reset.
    * - ``res_data[28]``, ``res_data[29]``
      - result port
      - ``clk_search``
@@ -616,8 +622,8 @@ the spare cell types, one group of gates to a cluster:
        inverter from its QN
      - SDFHx1, AOI22, OAI21, NAND2, INVx1
    * - ``tile_select``
-     - a copy of ``use_half`` (XOR2 of its QN with ``tile_claim``'s QN, AND2 with the reset's
-       complement), an inverter, the AOI22 that selects ``tile_error[use_half]``, and a BUFx2 for the
+     - the register ``tile_select`` (XOR2 of its QN with ``tile_claim``'s QN, AND2 with the reset's
+       complement), an inverter, the AOI22 that selects ``tile_error[tile_select]``, and a BUFx2 for the
        long net to the job register
      - SDFHx1, XOR2, AND2, INVx1, AOI22, BUFx2
    * - ``source_bad``
@@ -647,11 +653,15 @@ equivalence proves the result, with ``equiv`` against the patch's synthesis and 
 patched RTL.
 
 ``use_half`` lies on the path of ``take_job``, which binds at 14.6 ps from the grade's worst slack, and a
-tap of its register cost 46 ps there by the pre-route estimate. The select therefore reads a copy of
-``use_half`` in a spare flip-flop on a memory leaf, which toggles on ``tile_claim`` and clears on reset as
-``use_half`` does, and which equivalence matches as a cloned register. The job registers' gated leaves
-are late against the memory branch, and the short paths from the tile flags, the copy and
-``source_bad`` into them missed hold by 16 ps before the buffer and inverter pair went in.
+tap of its register cost 46 ps there by the pre-route estimate. The select therefore reads a register of
+its own, ``tile_select``, in a spare flip-flop on a memory leaf, which toggles on ``tile_claim`` and clears
+on reset as ``use_half`` does. The patch holds it as a register of the RTL, so that sign-off's ``rtl``
+and ``equiv`` checks pair the spare flip-flop with a register of the same next-state function. In release
+1.5's first release run the patch selected with ``use_half`` itself and held no register for the copy;
+``rtl`` under ``--release`` then left the spare copy and ``job_tile_error`` without a partner on the
+grade (runs/release-1.5.rst). The job registers' gated leaves are late against the memory branch, and the
+short paths from the tile flags, ``tile_select`` and ``source_bad`` into them missed hold by 16 ps before
+the buffer and inverter pair went in.
 
 The spares are chosen by cluster, nearest first to each group's registers in the order above, and a
 cluster gives one group its cells, so at most one flip-flop is taken from a cluster and every register
@@ -680,7 +690,7 @@ enable covers every cycle in which the register loads. No clock cell is added.
      - A leaf net below the inferred gate of ``job_malformed``'s register group
      - Its gate opens at ``take_job``, the only cycle in which they load, and ``job_malformed`` loads
        in the same cycle.
-   * - ``tile_error[1:0]``, ``source_bad``, the copy of ``use_half``
+   * - ``tile_error[1:0]``, ``source_bad``, ``tile_select``
      - A leaf net of the memory branch with no gate below the root gate, the one nearest the cluster
      - The memory root gate opens on every fill or source beat, on the release of a tile or source, on
        ``tile_claim`` and on reset. ``fill_error`` and ``src_error`` already load on the beats,
@@ -746,9 +756,10 @@ netlist, SPEF, GDS and the list of loaded leaves with their tolerances.
 Scan
 ~~~~
 
-The five new registers and the copy of ``use_half`` are used spare flip-flops, which are on no scan chain. Scan therefore does not
-test them, and their state cannot be shifted out. This is a weakness of the release, listed in the
-integration notes' known limits. The layout check passes a flip-flop on no chain only when it is a spare
+The six new registers (``tile_error[1:0]``, ``tile_select``, ``source_bad`` and the two job registers)
+are used spare flip-flops, which are on no scan chain. Scan therefore does not test them, and their
+state cannot be shifted out. This is a weakness of the release, listed in the integration notes' known
+limits. The layout check passes a flip-flop on no chain only when it is a spare
 whose clock pin is on its tie net, or a used spare that the ECO table names and whose clock pin is on the
 table's leaf net.
 

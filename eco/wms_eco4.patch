@@ -103,21 +103,25 @@ diff -ruN a/rtl/wms_refbuf.sv b/rtl/wms_refbuf.sv
    output logic         busy
  );
  
-@@ -142,6 +143,30 @@
+@@ -142,6 +143,37 @@
      end
    end
  
 +  // per-half framing flags: a fill beat of half h whose fill_last disagrees with beat 1023 sets
 +  // tile_error[h]; the release of half h clears it. The controller takes the flag of the half it
-+  // claims (tile_half) with the job.
++  // claims with the job. The claim pointer is held twice: tile_select steps with use_half and
++  // selects the flag, so that in the metal-only ECO the select is a register of its own beside the
++  // flags instead of more loads on use_half's net (specification, section Metal-only ECO).
 +  logic [1:0] tile_error;
 +  logic       fill_mismatch;
++  logic       tile_select;
 +
 +  assign fill_mismatch = fill_beat & (fill_word_last != (fill_beat_index == 10'd1023));
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      tile_error <= '0;
++      tile_select <= 1'b0;
 +    end else begin
 +      for (int h = 0; h < 2; h++) begin
 +        if (tile_release & (release_half == 1'(h))) begin
@@ -126,13 +130,25 @@ diff -ruN a/rtl/wms_refbuf.sv b/rtl/wms_refbuf.sv
 +          tile_error[h] <= 1'b1;
 +        end
 +      end
++      if (tile_claim) begin
++        tile_select <= !tile_select;
++      end
 +    end
 +  end
 +
-+  assign tile_error_sel = tile_error[use_half];
++  assign tile_error_sel = tile_error[tile_select];
 +
    assign tile_full[0] = (half_state[0] == HALF_FULL) | (half_state[0] == HALF_CLAIMED);
    assign tile_full[1] = (half_state[1] == HALF_FULL) | (half_state[1] == HALF_CLAIMED);
+ 
+@@ -232,6 +264,8 @@
+         else $error("wms_refbuf: claim without a full half");
+       assert (!tile_release || (half_state[release_half] == HALF_CLAIMED) || (tile_claim && (use_half == release_half)))
+         else $error("wms_refbuf: release of a half that is not claimed");
++      assert (tile_select == use_half)
++        else $error("wms_refbuf: the flag select differs from the claim pointer");
+     end
+   end
  
 diff -ruN a/rtl/wms_srcbuf.sv b/rtl/wms_srcbuf.sv
 --- a/rtl/wms_srcbuf.sv

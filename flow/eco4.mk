@@ -194,3 +194,24 @@ eco4_bench_base: $(ECO4_SRC)/design.json
 	@grep -q 'job 0: tile_error 0 source_error 0, the model gives 1 0' $(ECO4_BENCH_BASE)/framing.log \
 	  || { echo "eco4_bench_base: the first tile with a framing error did not fail on release 1.1"; exit 1; }
 	@echo "eco4_bench_base: the framing run of release 1.5's bench failed on release 1.1, as it must"
+
+# The bench's assertion that tile_select equals use_half must fail on a copy of the patched sources whose
+# tile_select never steps.
+ECO4_SELECT_BAD = $(ECO4_DIR)/select_bad
+
+.PHONY: eco4_select_bad
+
+eco4_select_bad: $(ECO4_SRC)/design.json
+	@rm -rf $(ECO4_SELECT_BAD)
+	@mkdir -p $(ECO4_SELECT_BAD)
+	@cp -r $(ECO4_SRC)/rtl $(ECO4_SELECT_BAD)/rtl
+	@sed -i 's/tile_select <= !tile_select;/tile_select <= tile_select;/' $(ECO4_SELECT_BAD)/rtl/wms_refbuf.sv
+	@grep -q 'tile_select <= tile_select;' $(ECO4_SELECT_BAD)/rtl/wms_refbuf.sv \
+	  || { echo "eco4_select_bad: the step of tile_select was not found in the patched sources"; exit 1; }
+	-$(call check_sim,$(patsubst $(ECO4_SRC)/%,$(ECO4_SELECT_BAD)/%,$(ECO4_RTL)) $(ECO1_BENCH_MODELS) \
+	  $(ECO4_SRC)/tb/wms_tb.sv,wms_tb) +test=framing +period_ns=0.943 > $(ECO4_SELECT_BAD)/framing.log 2>&1
+	@test "$$(grep -E '^BENCH (PASS|FAIL)' $(ECO4_SELECT_BAD)/framing.log | tail -n 1 | cut -c1-10)" = "BENCH FAIL" \
+	  || { echo "eco4_select_bad: the framing run did not fail with tile_select stuck"; exit 1; }
+	@grep -q 'the flag select differs from the claim pointer' $(ECO4_SELECT_BAD)/framing.log \
+	  || { echo "eco4_select_bad: the assertion on tile_select did not fire"; exit 1; }
+	@echo "eco4_select_bad: the assertion that tile_select equals use_half failed on a stuck tile_select, as it must"

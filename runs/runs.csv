@@ -94,3 +94,6 @@ release-1.5-handoff,2026-12-23,468408b,hand-off,1,,,,,,,,make handoff handoff-ch
 release-1.5-release,2026-12-23,468408b,sign-off,1,,,,,,,,signoff --release side by side in the release clone: wms_eco4 SIGNOFF PASS 30 (3443 s); wms_1150_eco3 SIGNOFF FAIL on rtl (spare copy of use_half and job_tile_error unpaired; res_data[28] differs) after passing it in make signoff; peak 38.2 GB; no build file rewritten,release-1.5
 ci-0e90e3b,2026-12-23,0e90e3b,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an empty build folder: ci passed all 8 top-level targets in 544 s,release-1.5
 release-1.5-leakage-bad,2026-12-23,468408b,own checks,1,,,,,,,,leakage-limit-bad in the release clone with LEAKAGE_BAD_POWER=build/eco4/power: the layout before the swap failed the leakage target as it must (0.3378 mW against 0.2491); fe96d9c makes that the default,release-1.5
+eco4-2-rtl,2026-12-23,985bd18,sign-off,1,,,,,,,,rtl alone (--only rtl; --release cannot be limited) on the grade's ECO layout: release 1.5's first patch PASS 7/7 at seeds 1 and 2 (790/791 of 37740 points on random cycles); with tile_select PASS 7/7 at seeds 1 and 2 (630/638 of 37555); the release run's failure not reproduced,eco4-2
+eco4-2-synth,2026-12-23,985bd18,synthesis,1,53718,20318.2,,,,,,synthesis of the patch with tile_select: 11970 registers in each block; synth_cells 53718 (1.06 GHz) and 55325 (grade; 2.1% over 54194) renewed in runs/signoff.csv with --only size --record,eco4-2
+eco4-2-signoff,2026-12-23,985bd18,sign-off,1,,,,,,,,--only on the unchanged ECO layouts with the new patch: wms_eco4 equiv 6/6 rtl 7/7 bench 14/14 mutants 2/2 (same seven survivors); wms_1150_eco3 equiv 6/6 rtl 7/7 bench 14/14; eco4_select_bad failed as it must,eco4-2

@@ -21,11 +21,13 @@ it in spare cells over existing nets found by their function, one table per bloc
 applies the table to the routed database, routes only the changed nets and splices their wires in. The
 specification describes it in its section Metal-only ECO, the interface document gives the flags and the
 ID, and the design review table gives the faults found in the plan (V1 to V3). Release 1.5 is tagged
-``v1.5`` on commit 468408b; the release run is run release-1.5 and the development run eco4-1. From a
-clean clone of that commit ``make signoff`` gave SIGNOFF PASS on both configurations (29 and 30 checks)
-and exited 0 in 4,921 s. ``--release`` gave SIGNOFF PASS on ``wms_eco4`` (30) and SIGNOFF FAIL on
-``wms_1150_eco3``, whose ``rtl`` check left the spare copy of ``use_half`` and the job register it feeds
-unpaired and found ``res_data[28]`` differing from the RTL.
+``v1.5`` on commit b8f4a35; the release run is run release-1.5 and the development runs eco4-1 and
+eco4-2. From a clean clone of that commit ``make signoff`` gave SIGNOFF PASS on both configurations (29
+and 30 checks) and exited 0 in 4,141 s, and ``--release`` gave SIGNOFF PASS on both (30 checks each). A
+first release run, on commit 468408b, failed ``--release`` on the grade: its ``rtl`` check left the spare
+copy of ``use_half`` that selects the tile flag, and the job register it feeds, without a partner. The
+patch now holds that copy as the register ``tile_select`` (run eco4-2); the ECO tables and layouts are
+unchanged.
 
 =========================================== ============================== ==============================
 Figure (run release-1.5)                    ``wms_eco4``                   ``wms_1150_eco3``
@@ -45,8 +47,9 @@ clock, largest change at other sinks        0.65 ps                        0.77 
 =========================================== ============================== ==============================
 
 Closed in release 1.5: the RTL patch and the patched bench with its framing cases (the bench fails on
-release 1.1's sources), the model's flags and revision, the ECO tables and their generator, the ECO
-stage with every tap budgeted before routing, the two configurations with release 1.4's final DEF
+release 1.1's sources, and its assertion on ``tile_select`` on a copy where that register never steps),
+the model's flags and revision, the ECO tables and their generator, the ECO stage with every tap
+budgeted before routing, the two configurations with release 1.4's final DEF
 frozen, ``base_layers`` kept and exact goals, equivalence of both layouts with the patch, the own scripts
 on both ECO layouts with the spare check and the layout check reading the tables, the clock comparison
 with release 1.4, the hand-off of both blocks with each spare's state in the lists, and the findings of
@@ -54,9 +57,10 @@ the review of release 1.4: the own checks and the hand-off take every block from
 (``scripts/blocks.mk``) in one make each, and release 1.4's record says which lock a re-run of its tag
 is compared with.
 
-Open in release 1.5: the grade's ``--release`` run (``rtl`` as above); the 1.06 GHz block's leakage
-target, 0.2565 mW against 0.2491 mW, held by the row ``leakage_wms_eco4``. Listed weaknesses: the six spare flip-flops that the ECO uses (the five new
-registers and a copy of ``use_half``) are on no scan chain, so scan does not test them; the clock
+Open in release 1.5: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
+``leakage_wms_eco4``. Listed weaknesses: the six spare flip-flops that the ECO uses (the five registers of
+the framing flags and ``tile_select``) are on no scan chain, so scan does not test them; why ``rtl``
+failed under ``--release`` on the first patch and not when run alone was not found; the clock
 comparison allows sinks off the loaded leaves to move by up to 1 ps, since the new wires couple to
 clock wires (0.65 and 0.77 ps measured); the ECO tables leave out by name the taps and clock leaves that
 failed the budget in development; macro-dependent figures are estimates.

@@ -97,3 +97,7 @@ release-1.5-leakage-bad,2026-12-23,468408b,own checks,1,,,,,,,,leakage-limit-bad
 eco4-2-rtl,2026-12-23,985bd18,sign-off,1,,,,,,,,rtl alone (--only rtl; --release cannot be limited) on the grade's ECO layout: release 1.5's first patch PASS 7/7 at seeds 1 and 2 (790/791 of 37740 points on random cycles); with tile_select PASS 7/7 at seeds 1 and 2 (630/638 of 37555); the release run's failure not reproduced,eco4-2
 eco4-2-synth,2026-12-23,985bd18,synthesis,1,53718,20318.2,,,,,,synthesis of the patch with tile_select: 11970 registers in each block; synth_cells 53718 (1.06 GHz) and 55325 (grade; 2.1% over 54194) renewed in runs/signoff.csv with --only size --record,eco4-2
 eco4-2-signoff,2026-12-23,985bd18,sign-off,1,,,,,,,,--only on the unchanged ECO layouts with the new patch: wms_eco4 equiv 6/6 rtl 7/7 bench 14/14 mutants 2/2 (same seven survivors); wms_1150_eco3 equiv 6/6 rtl 7/7 bench 14/14; eco4_select_bad failed as it must,eco4-2
+ci-b8f4a35,2026-12-23,b8f4a35,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment beside the release run: ci passed all 8 top-level targets in 425 s,release-1.5
+release-1.5-2,2026-12-23,b8f4a35,sign-off,1,,,,,,,,second release run of 1.5; make signoff in a clean clone: exit 0 in 4141 s at 37.0 GB at most; wms_eco4 SIGNOFF PASS 29 (records; rows unchanged) and wms_1150_eco3 SIGNOFF PASS 30; own checks OPEN (leakage only) and PASS 8; clock comparison PASS on both; releases 1.0 to 1.4 and both ECO layouts byte for byte,release-1.5
+release-1.5-2-handoff,2026-12-23,b8f4a35,hand-off,1,,,,,,,,make handoff handoff-check in the release clone: eight blocks read back; spare lists equal their databases; pin orders equal 1.0's; 491 s; failing cases failed as they must (eco4_select_bad and leakage-limit-bad included) except clock-unchanged-release14-bad which could not run (149 s),release-1.5
+release-1.5-2-release,2026-12-23,b8f4a35,sign-off,1,,,,,,,,signoff --release side by side in the release clone: wms_eco4 SIGNOFF PASS 30 (2442 s) and wms_1150_eco3 SIGNOFF PASS 30 (2508 s); equiv rtl mutants record pass on both; peak 37.3 GB; no build file rewritten,release-1.5

@@ -126,13 +126,15 @@ ci-release14: $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 	$(SIGNOFF) run signoff/wms_1150_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco2-design
 
 # the ECO blocks' configurations and design descriptions, release 1.5's bench on its patched sources, and
-# its failing cases on release 1.1's sources and on a stuck tile_select
+# its failing cases on release 1.1's sources and on a stuck tile_select, and the measurement's idle check
+# on the patched sources' idle-power changes
 .PHONY: ci-release15
 ci-release15: $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json
 	$(SIGNOFF) run signoff/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco4-bench
 	$(SIGNOFF) run signoff/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco3-design
 	$(MAKE) eco4_bench_base
 	$(MAKE) eco4_select_bad
+	$(MAKE) idle-enables-bad-eco4
 
 # top-level targets of ci
 CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14 ci-release15

@@ -60,7 +60,8 @@ is compared with.
 Open in release 1.5: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
 ``leakage_wms_eco4``. Listed weaknesses: the six spare flip-flops that the ECO uses (the five registers of
 the framing flags and ``tile_select``) are on no scan chain, so scan does not test them; why ``rtl``
-failed under ``--release`` on the first patch and not when run alone was not found; the clock
+failed under ``--release`` on the first patch and not when run alone was not found; two of sign-off's
+surviving mutants in changed modules (25 and 109) have no killing test; the clock
 comparison allows sinks off the loaded leaves to move by up to 1 ps, since the new wires couple to
 clock wires (0.65 and 0.77 ps measured); the ECO tables leave out by name the taps and clock leaves that
 failed the budget in development; macro-dependent figures are estimates.

@@ -215,3 +215,10 @@ eco4_select_bad: $(ECO4_SRC)/design.json
 	@grep -q 'the flag select differs from the claim pointer' $(ECO4_SELECT_BAD)/framing.log \
 	  || { echo "eco4_select_bad: the assertion on tile_select did not fire"; exit 1; }
 	@echo "eco4_select_bad: the assertion that tile_select equals use_half failed on a stuck tile_select, as it must"
+
+# The measurement's idle check on copies of the patched sources with the three idle-power changes of
+# scripts/checks.mk; two of them are sign-off's survivors 97 and 99 in modules that the patch changes.
+.PHONY: idle-enables-bad-eco4
+
+idle-enables-bad-eco4: $(ECO4_SRC)/design.json
+	$(MAKE) --no-print-directory idle_enables_bad IDLE_SOURCES=$(ECO4_SRC)/rtl IDLE_BAD_DIR=$(ECO4_DIR)/idle_bad

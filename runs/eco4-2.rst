@@ -70,3 +70,27 @@ patched sources whose ``tile_select`` never steps. It failed as it must, with th
 
 Not run here: full sign-off of either block with the new patch, and ``--release``; both belong to the
 second release run.
+
+After the release commit: the survivors in the changed modules
+--------------------------------------------------------------
+
+Runs eco4-1 and the release record listed four of sign-off's surviving mutants in modules that the patch
+changes as having no killing test. Two of them were already caught outside the bench: release 1.0's
+``make idle_enables_bad`` makes copies of the sources with bank 7's half-0 read select stuck at 1
+(survivor 97), the memory wake from the source buffer inverted (survivor 98, in ``wms_clkctl``, which the
+patch does not change) and ``addr_busy`` stuck at 1 in ``search_busy`` (survivor 99), and the measurement
+script's idle check fails every run on each. Sign-off's mutant check runs only the bench, which reads the
+ports, so it still counts them. ``make idle-enables-bad-eco4`` now runs the same three copies from the
+patched sources (commit after b8f4a35, in ``ci-release15``): the idle check failed all 8 runs on each
+(80 s).
+
+The other two stay without a killing test:
+
+- Survivor 109, ``|ce_q`` stuck at 0 in the source buffer's busy flag. The specification (section
+  Changes that no port shows) gives the reason it is equivalent at the ports: a source macro is enabled
+  only while a job is held, and the job input unit, the fit unit or the controller then reports busy, so
+  the memory branch stays on. That is an argument, not a proof. The measurement script passed this copy.
+- Survivor 25, bit 0 stuck at 1 in one stage of the level table read that sets ``u_ctrl.walk_step``. The
+  mutant's text does not say which of the nine stages; copies with the stuck bit after stage 6, 7 or 8
+  failed the measurement script on the candidate loop (25 cycles against the limit of 20; their results
+  still equalled the model's), and copies after stages 0 to 5 passed it. Which stage sign-off drew was not found, and no test was written.

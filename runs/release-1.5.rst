@@ -224,8 +224,10 @@ Not done or not met
 - The six spare flip-flops that the ECO uses (the five registers of the framing flags and ``tile_select``)
   are on no scan chain, so scan does not test them.
 - The clock comparison allows 1 ps at sinks off the loaded leaves, not none (0.651 and 0.773 ps measured).
-- Four surviving mutants in changed modules, outside the new logic, have no test that kills them (runs
-  eco4-1 and eco4-2: the same seven survivors over all modules).
+- Sign-off's mutant check leaves the same seven survivors as run eco4-1, none in the new logic. Of the
+  four in changed modules, 97 and 99 fail the measurement script's idle check (``make idle_enables_bad``,
+  and on the patched sources ``make idle-enables-bad-eco4``, added after the release commit), which the
+  mutant check does not run; 109 and 25 have no killing test (run eco4-2).
 - Why ``rtl`` under ``--release`` failed on the first patch and not with ``--only`` was not found.
 - ``clock-unchanged-release14-bad`` did not run in the release clone (above).
 - The figures that depend on the macros rest on their typical-only view and are estimates.

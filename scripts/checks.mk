@@ -172,7 +172,10 @@ ctrl_unit_bad: $(CTRL_DIR)/h1/ctrl.log $(CTRL_DIR)/h4/ctrl.log
 # Each copy of the sources keeps a branch clock or a macro enabled after the last result, and the
 # measurement must fail on that in every run. The runs go on past failed assertions, because the
 # bank 7 copy also reads and writes one macro at once while the tile is filled.
+# IDLE_SOURCES names the sources that the copies are made from (release 1.5's patched ones:
+# make idle-enables-bad-eco4).
 IDLE_BAD_DIR = $(CHECKS_DIR)/idle_bad
+IDLE_SOURCES = rtl
 IDLE_MUTANTS = bank7_read_select src_wake_inverted addr_busy_stuck
 idle_expect_bank7_read_select = ce of macro u_refbuf.g_bank\[7\].g_half\[0\] still high
 idle_expect_src_wake_inverted = memory branch enable still high
@@ -184,7 +187,7 @@ idle_enables_bad:
 	@mkdir -p $(IDLE_BAD_DIR)
 	@$(foreach mutant,$(IDLE_MUTANTS), \
 	  log=$(IDLE_BAD_DIR)/$(mutant)/check.log; \
-	  $(PYTHON) tests/cases/measure/idle_mutants.py $(mutant) rtl $(IDLE_BAD_DIR)/$(mutant)/rtl || exit 1; \
+	  $(PYTHON) tests/cases/measure/idle_mutants.py $(mutant) $(IDLE_SOURCES) $(IDLE_BAD_DIR)/$(mutant)/rtl || exit 1; \
 	  if $(PYTHON) scripts/measure.py --keep-going --rtl $(IDLE_BAD_DIR)/$(mutant)/rtl \
 	      --work $(IDLE_BAD_DIR)/$(mutant) > $$log 2>&1; then \
 	    tail -n 20 $$log; echo "measure passed $(mutant)"; exit 1; \

@@ -102,3 +102,4 @@ release-1.5-2,2026-12-23,b8f4a35,sign-off,1,,,,,,,,second release run of 1.5; ma
 release-1.5-2-handoff,2026-12-23,b8f4a35,hand-off,1,,,,,,,,make handoff handoff-check in the release clone: eight blocks read back; spare lists equal their databases; pin orders equal 1.0's; 491 s; failing cases failed as they must (eco4_select_bad and leakage-limit-bad included) except clock-unchanged-release14-bad which could not run (149 s),release-1.5
 release-1.5-2-release,2026-12-23,b8f4a35,sign-off,1,,,,,,,,signoff --release side by side in the release clone: wms_eco4 SIGNOFF PASS 30 (2442 s) and wms_1150_eco3 SIGNOFF PASS 30 (2508 s); equiv rtl mutants record pass on both; peak 37.3 GB; no build file rewritten,release-1.5
 eco4-2-idle-mutants,2026-12-23,b8f4a35,own checks,1,,,,,,,,idle-enables-bad-eco4 (after the release commit): the measurement's idle check failed all 8 runs on each of three idle-power copies of the patched sources (sign-off survivors 97 98 99); survivor 109 passed the measurement script; survivor 25 copies failed the loop limit at stages 6-8 and passed at 0-5 (drawn stage not identified),eco4-2
+ci-33256c7,2026-12-23,33256c7,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 8 top-level targets in 459 s (idle-enables-bad-eco4 and eco4_select_bad included),release-1.5

@@ -90,9 +90,9 @@ built or run, the row says "not run yet".
        the APB register keeps the written one, and nothing sends it again. A read of core status during a
        core reset never completes.
      - medium
-     - The whole register set is transferred whenever either domain leaves reset, and ``job_ready`` stays
-       low until it lands. An access that needs the core completes with ``pslverr`` while the core is in
-       reset.
+     - The whole register set is transferred whenever either domain leaves reset, and after a core reset
+       ``job_ready`` stays low until it lands. An access that needs the core completes with ``pslverr`` while
+       the core is in reset.
      - Bench runs ``reset`` and ``apb``.
    * - DR9
      - An RVT scan flip-flop costs 136 ps, and paths between root-gated branches share little of the tree,

@@ -399,12 +399,12 @@ of the encoder core's grid above them adds to it.
 Idle behaviour and power
 ------------------------
 
-The clocks may keep running while the engine is idle. With no job, fill, source load or result held, every
-branch of the core clock gates itself off at its root gate, and only the ungated part stays clocked: the
-reset synchronizers, the branch enables, the valid, data and ready flip-flops at the input pins, and the
-core side of the APB transfer. The APB domain has no root gate. The block has no idle or power-down
-request. A beat offered to an idle block wakes the branches behind its port and is taken two cycles after
-its valid rises. The block has not been simulated with a stopped clock.
+Both clocks must keep running, also while the engine is idle. With no job, fill, source load or result held,
+every branch of the core clock gates itself off at its root gate, and only the ungated part stays clocked: the
+reset synchronizers, the branch enables, the valid, data and ready flip-flops at the input pins, and the core
+side of the APB transfer. The APB domain has no root gate. The block has no idle or power-down request. A beat
+offered to an idle block wakes the branches behind its port and is taken at the third rising ``clk`` edge that
+samples its valid high. The block has not been simulated with a stopped clock.
 
 ========================================================= ================= ===========
 Power, SS, workload of the testbench                      Value             Run
@@ -458,7 +458,8 @@ input register                                contention
 Candidate loop, last distortion to the next   16 cycles at most, for every block size and with       release-1.3
 level's first bank address                    rejected candidates
 Cycles per 8x8 sub-block, back-to-back jobs   125.45 (8x8), 121.36 (16x16), 120.34 (32x32),          release-1.3
-                                              120.09 (64x64)
+with STEPS 4 and INIT_STEP 64, counted over   120.09 (64x64)
+the cycles in which a search runs
 Idle-power ratio, standard cells              5.29%                                                  release-1.3
 ============================================= ====================================================== ============
 

@@ -1,10 +1,10 @@
 Thamesbank-WMS interface
 ========================
 
-The engine has four data interfaces on the core clock ``clk``, one APB slave on ``pclk``, and the scan
-ports. Every data interface uses valid and ready. A beat transfers on a rising ``clk`` edge at which valid
-and ready are both high. Each port is registered next to its pin, and every ready output comes from a
-flip-flop.
+The engine has four data interfaces on the core clock ``clk``, one APB slave on ``pclk``, and the scan ports.
+Every data interface uses valid and ready. A beat transfers on a rising ``clk`` edge at which valid and ready
+are both high. A sender may drop valid, or change the beat, before the beat is taken. Each port is registered
+next to its pin, and every ready output comes from a flip-flop.
 
 Ports
 -----
@@ -100,8 +100,8 @@ the size in its header, so the fill and source streams stay aligned with the job
 and its result carries its tag and the malformed flag.
 
 The search settings (``STEPS`` and ``INIT_STEP``) are taken from the clk-side copy of the SEARCH register
-when the header beat is accepted. ``job_ready`` stays low while that copy is not confirmed after a reset of
-either domain.
+when the header beat is accepted. ``job_ready`` stays low while that copy is not confirmed after a core
+reset.
 
 Reference fill
 --------------
@@ -148,7 +148,7 @@ Bits      Field        Meaning
 23:16     scored       Candidates whose distortion was computed
 24        valid        A valid model was found
 25        nofit        The least-squares determinant was zero and the search started from the identity model
-26        clamped      The returned model's footprint was clamped at the tile edge
+26        clamped      The returned model's footprint was clamped at the tile edge, 0 with no valid model
 27        malformed    The job was malformed
 28        tile_error   The fill that wrote the job's tile had a framing error
 29        source_error The job's source load had a framing error
@@ -187,19 +187,21 @@ Address Register  Access   Fields
 ======= ========= ======== =========================================================================
 0x000   ID        RO       ``574D_5302``, bits 7:0 the revision (0x02). Releases 1.0 to 1.4 read ``574D_5301``
 0x004   SEARCH    RW       2:0 ``STEPS`` (reset 4), 21:8 ``INIT_STEP`` (reset 64), other bits read 0
-0x008   STATUS    RO, core 0 busy, 1 half A full, 2 half B full, 3 source loaded, 8 fill error, 9 source error
-0x00C   JOBS_DONE RO, core Results produced since the last core reset
+0x008   STATUS    RO, core 0 busy (from a job's search start until its result reaches the result port), 1 half
+                           A full, 2 half B full, 3 source loaded, 8 fill error, 9 source error, other bits read 0
+0x00C   JOBS_DONE RO, core Results that have reached the result port since the last core reset
 ======= ========= ======== =========================================================================
 
-Every access has at least one wait state, because ``pready`` comes from a flip-flop. A read of ID or
-SEARCH, and an access that ends in an error, complete in the second cycle of the access phase. Reads of
-STATUS and JOBS_DONE and writes of SEARCH need the core, marked "core" above, and take a few more cycles
-for the transfer. A SEARCH write completes only after the core has taken the new value, so every job whose
-header is accepted after ``pready`` uses it.
+Every access has at least one wait state, because ``pready`` comes from a flip-flop. A read of ID or SEARCH,
+and an access refused when it starts, complete in the second cycle of the access phase. An access that needs
+the core and meets a core reset during its transfer completes with ``pslverr`` as soon as the APB domain sees
+the reset. Reads of STATUS and JOBS_DONE and writes of SEARCH need the core, marked "core" above, and take a
+few more cycles for the transfer. A SEARCH write completes only after the core has taken the new value, so
+every job whose header is accepted after ``pready`` uses it.
 
 An access to an unmapped address, with bits 1:0 not zero, or a write to a read-only register completes with
 ``pslverr``. An access that needs the core completes with ``pslverr`` when the APB domain finds the core in
-reset, or not yet confirmed in its configuration after a reset. Such a SEARCH write changes nothing. The
+reset, or not yet confirmed in its configuration after a core reset. Such a SEARCH write changes nothing. The
 outcomes of a SEARCH write that meets a core reset are given under Resets.
 
 Resets
@@ -235,10 +237,11 @@ A beat offered in the first cycle after reset ends is not lost: it waits for rea
 core reset that a single ``clk`` edge samples, with the engine idle or busy. In release 1.0 such a reset
 with the engine idle did not reach the gated flip-flops, which kept their state (JOBS_DONE kept its count).
 
-An APB reset returns SEARCH to its reset value and transfers it to the core. An access in progress is
-dropped, and ``pready`` is low during reset. The core keeps running, so ``job_ready`` is not held for this
-transfer, and jobs whose header is accepted before it lands use the old values. STATUS, JOBS_DONE and the
-framing flags are held in the core and do not change at an APB reset.
+An APB reset returns SEARCH to its reset value and transfers it to the core. An access in progress is dropped,
+and ``pready`` is low during reset. An access that starts before the APB reset ends waits, with ``pready``
+low, and is answered when it ends. The core keeps running, so ``job_ready`` is not held for this transfer, and
+jobs whose header is accepted before it lands use the old values. STATUS, JOBS_DONE and the framing flags are
+held in the core and do not change at an APB reset.
 
 The two resets may overlap. When an APB reset acts between the end of a core reset and the core's
 acknowledge of the configuration transfer that answers it, the core takes the registers' reset values

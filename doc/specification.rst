@@ -61,8 +61,8 @@ The fit is the warp estimation process of the AV1 specification (section "Warp e
 the divisor lookup of section "Resolve divisor process". The block centre is ``midX = x + w/2 - 1`` and
 ``midY = y + h/2 - 1``. Pair coordinates are taken relative to the centre and to the centre displaced by
 the motion vector, as AV1 does. A pair whose displacement differs from the motion vector by 256 or more
-(1/8 sample, AV1's ``LS_MV_MAX``) in either direction is not used. A pair whose source coordinate ``sx`` or
-``sy`` lies outside [-2048, 2047] is not used either. This project limit keeps every sum of the fit within
+(1/8 sample, AV1's ``LS_MV_MAX``) in either direction is not used. A pair whose beat field ``sx`` or ``sy``
+(relative to the block's top-left corner) lies outside [-2048, 2047] is not used either. This project limit keeps every sum of the fit within
 25 bits and the products within 66 bits.
 
 When the determinant is zero, which includes a job with no usable pair, AV1 marks the model invalid. The
@@ -205,7 +205,8 @@ transfer's core side, and the valid, data and ready flip-flops at the input pins
 units report work or a port's valid is high, and it follows the synchronized core reset ``rst`` one cycle
 late. Each root gate's enable is its branch enable, ``rst`` and ``test_mode`` combined by OR, so
 ``test_mode`` forces every gate open. A port raises ready only when every branch behind it has been running
-for a cycle, so a beat that wakes the engine from idle is taken two cycles after its valid rises. Once the
+for a cycle, so a beat that wakes the engine from idle is taken at the third rising ``clk`` edge that samples its valid
+high. Once the
 last result has been taken, with every valid low and no job, tile or source load partly sent, every branch
 enable is low by the fourth rising edge of ``clk``, and no macro is enabled.
 

@@ -107,6 +107,31 @@ $(G1150_ECO3_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_eco3_wms_v,tools/synth.t
 	@grep -E 'FLOW-040|SEQ-011' $(G1150_ECO3_SYNTH_DIR)/synth.log
 
 
+# synthesis of release 1.6's patched sources with the settings of each block: the references for
+# equivalence of the two ECO layouts, not laid out
+ECO5_SYNTH_DIR = $(ECO5_DIR)/synth
+G1150_ECO4_SYNTH_DIR = $(G1150_DIR)/eco4/synth
+
+$(ECO5_SYNTH_DIR)/wms.v: $(call stamp,tools_eco5_wms_v,tools/synth.tcl $(ECO1_PATCH) $(ECO4_PATCH) $(ECO5_PATCH) \
+    $(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES)) | $(ECO5_SRC)/design.json
+	rm -rf $(ECO5_SYNTH_DIR)
+	mkdir -p $(ECO5_SYNTH_DIR)
+	SYNTH_DIR=$(ECO5_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO5_RTL)" FUNC_SDC=$(FUNC_SDC) \
+	$(GATESYN) --run-record $(ECO5_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(ECO5_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(ECO5_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(ECO5_SYNTH_DIR)/synth.log
+
+$(G1150_ECO4_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_eco4_wms_v,tools/synth.tcl $(ECO1_PATCH) $(ECO4_PATCH) \
+    $(ECO5_PATCH) $(RTL_FILES) $(G1150_SDC) $(SDC_BODIES)) | $(ECO5_SRC)/design.json
+	rm -rf $(G1150_ECO4_SYNTH_DIR)
+	mkdir -p $(G1150_ECO4_SYNTH_DIR)
+	SYNTH_DIR=$(G1150_ECO4_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(G1150_SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO5_RTL)" FUNC_SDC=$(G1150_SDC) SYNTH_LEAK_PRICE=$(G1150_LEAK_PRICE) \
+	$(GATESYN) --run-record $(G1150_ECO4_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(G1150_ECO4_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(G1150_ECO4_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(G1150_ECO4_SYNTH_DIR)/synth.log
+
 # equivalence of a netlist with the rtl
 # an x of the reference is a free value that the netlist must match in every reachable state, so an x
 # that can be reached fails the proof; the x findings of the reference are printed for the record
@@ -227,6 +252,10 @@ $(CHECK_CELLS): $(EQ_LIBS)
 # $(call check_sim,FILES,TOP) runs sources in four states, $(call check_sim_gates,FILES,TOP) a netlist
 check_sim = $(POPPY) sim --threads $(CHECK_THREADS) $(1) --top $(2) --seed $(SIM_SEED)
 check_sim_gates = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) $(1) --top $(2) --seed $(SIM_SEED)
+# options of a check_sim run that starts the design from random state N, and the words of the simulator's
+# line for a failed assertion
+check_sim_start = --two-state=random:$(1) --two-state-module wms
+SIM_ASSERTION_FAILED := assertion failed
 
 # idle power: activity of a netlist run
 # The power script fills in the SAIF file, the instance whose nets it holds and the time in ps from

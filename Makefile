@@ -37,6 +37,12 @@ ECO4_PATCH := eco/wms_eco4.patch
 ECO4_SRC = $(ECO4_DIR)/src
 ECO4_RTL = $(patsubst rtl/%,$(ECO4_SRC)/rtl/%,$(RTL_FILES))
 
+# release 1.6, the reset mends of both blocks as a metal-only ECO; its patch applies to release 1.5's copy
+ECO5_DIR ?= build/eco5
+ECO5_PATCH := eco/wms_eco5.patch
+ECO5_SRC = $(ECO5_DIR)/src
+ECO5_RTL = $(patsubst rtl/%,$(ECO5_SRC)/rtl/%,$(RTL_FILES))
+
 # release 1.2, the 1.15 GHz grade of release 1.1's sources, laid out anew
 G1150_DIR ?= build/g1150
 G1150_SDC := constraints/wms_1150_func.sdc
@@ -49,11 +55,13 @@ include flow/g1150.mk
 include flow/vt_swap.mk
 include flow/spare.mk
 include flow/eco4.mk
+include flow/eco5.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/blocks.mk
 include scripts/eco4_checks.mk
+include scripts/eco5_checks.mk
 include scripts/eco1.mk
 include scripts/g1150.mk
 include scripts/vt_swap.mk
@@ -130,14 +138,24 @@ ci-release14: $(ECO1_SRC)/design.json $(G1150_SRC)/design.json
 # on the patched sources' idle-power changes
 .PHONY: ci-release15
 ci-release15: $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json
-	$(SIGNOFF) run signoff/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco4-bench
-	$(SIGNOFF) run signoff/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco3-design
+	$(SIGNOFF) run signoff/release15/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco4-bench
+	$(SIGNOFF) run signoff/release15/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco3-design
 	$(MAKE) eco4_bench_base
 	$(MAKE) eco4_select_bad
 	$(MAKE) idle-enables-bad-eco4
 
+# the reset mends: both configurations and design descriptions, release 1.6's bench on its patched
+# sources, and its new runs failing on release 1.5's sources and on a copy whose request synchronizer
+# follows the core reset
+.PHONY: ci-release16
+ci-release16: $(ECO5_SRC)/design.json $(G1150_ECO4_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco5-bench
+	$(SIGNOFF) run signoff/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco4-design
+	$(MAKE) eco5_bench_base
+	$(MAKE) eco5_handshake_bad
+
 # top-level targets of ci
-CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14 ci-release15
+CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14 ci-release15 ci-release16
 
 ci: $(CI_TARGETS)
 	@echo "ci: passed all $(words $(CI_TARGETS)) top-level targets ($(CI_TARGETS))"
@@ -198,12 +216,12 @@ SIGNOFF_JOBS ?= 7
 # SIGNOFF_FLAGS adds options to both runs: the release passes --release, with SIGNOFF_RECORD=none
 SIGNOFF_FLAGS ?=
 
-# $(call signoff_pair,CONFIGS)
+# $(call signoff_pair,CONFIGS[,FOLDER[,RECORDED]]): RECORDED names the configurations that write runs/signoff.csv
 define signoff_pair
 	pids=""; \
 	for config in $(1); do \
-	  record=$$(case " $(SIGNOFF_RECORD) " in *" $$config "*) echo --record;; esac); \
-	  $(SIGNOFF) run signoff/$$config.toml $$record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
+	  record=$$(case " $(or $(3),$(SIGNOFF_RECORD)) " in *" $$config "*) echo --record;; esac); \
+	  $(SIGNOFF) run $(or $(2),signoff)/$$config.toml $$record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$config \
 	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -220,19 +238,36 @@ define own_checks_pair
 	$(MAKE) --no-print-directory own-verdict-$(2) || status=1
 endef
 
-signoff: $(ECO4_FLOW)/final.gds $(G1150_ECO3_FLOW)/final.gds $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json \
+signoff: $(ECO5_FLOW)/final.gds $(G1150_ECO4_FLOW)/final.gds $(ECO5_SRC)/design.json $(G1150_ECO4_SRC)/design.json \
+    $(ECO5_SYNTH_DIR)/wms.v $(G1150_ECO4_SYNTH_DIR)/wms.v
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) power-sources-check-release16 || status=1; \
+	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
+	$(call own_checks_pair,eco5,g1150-eco4); \
+	$(MAKE) clock-unchanged-release16 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release16 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(MAKE) eco5-table-check > $(SIGNOFF_OUT)/eco5-table-check.log 2>&1 || status=1; \
+	$(MAKE) eco4-checks-good eco4-checks-bad > $(SIGNOFF_OUT)/eco4-checks.log 2>&1 || status=1; \
+	grep -h '^clock_unchanged:\|^limit:\|^eco5-table-check:\|as it must$$\|^eco4-checks-' $(SIGNOFF_OUT)/clock-unchanged.log \
+	  $(SIGNOFF_OUT)/limiting-paths.log $(SIGNOFF_OUT)/eco5-table-check.log $(SIGNOFF_OUT)/eco4-checks.log; \
+	exit $$status
+
+# release 1.5's shipped configurations on their own layouts, with their own scripts, clock comparison,
+# limiting paths, table check and ECO check cases; neither writes runs/signoff.csv
+.PHONY: signoff-release15
+signoff-release15: $(ECO4_FLOW)/final.gds $(G1150_ECO3_FLOW)/final.gds $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json \
     $(ECO4_SYNTH_DIR)/wms.v $(G1150_ECO3_SYNTH_DIR)/wms.v
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) power-sources-check-release15 || status=1; \
-	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
+	$(call signoff_pair,wms_eco4 wms_1150_eco3,signoff/release15,nothing); \
 	$(call own_checks_pair,eco4,g1150-eco3); \
-	$(MAKE) clock-unchanged-release15 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
-	$(MAKE) limiting-paths-release15 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(MAKE) clock-unchanged-release15 > $(SIGNOFF_OUT)/clock-unchanged-release15.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release15 > $(SIGNOFF_OUT)/limiting-paths-release15.log 2>&1 || status=1; \
 	$(MAKE) eco4-table-check > $(SIGNOFF_OUT)/eco4-table-check.log 2>&1 || status=1; \
-	$(MAKE) eco4-checks-good eco4-checks-bad > $(SIGNOFF_OUT)/eco4-checks.log 2>&1 || status=1; \
-	grep -h '^clock_unchanged:\|^limit:\|^eco4-table-check:\|as it must$$\|^eco4-checks-' $(SIGNOFF_OUT)/clock-unchanged.log \
-	  $(SIGNOFF_OUT)/limiting-paths.log $(SIGNOFF_OUT)/eco4-table-check.log $(SIGNOFF_OUT)/eco4-checks.log; \
+	grep -h '^clock_unchanged:\|^limit:\|^eco4-table-check:' $(SIGNOFF_OUT)/clock-unchanged-release15.log \
+	  $(SIGNOFF_OUT)/limiting-paths-release15.log $(SIGNOFF_OUT)/eco4-table-check.log; \
 	exit $$status
 
 # release 1.4's shipped configurations on their own layouts, with their own scripts, clock comparison,

@@ -91,10 +91,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # the rst_n synchronizer absorbs any timing of the pin's edge, so that path has no hold check
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asynchronous to pclk and reaches only its own two-flop synchronizer while test_mode is low, so its delay is bounded as well
+# presetn is asynchronous to pclk and reaches only synchronizers while test_mode is low, its own two-flop one and, through a gate, the clk-side one of the APB domain's reset level, so its delay is bounded as well
 set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 
-# the presetn synchronizer absorbs any timing of the pin's edge, so that path has no hold check either
+# those synchronizers absorb any timing of the pin's edge, so its paths have no hold check either
 set_false_path -hold -from [get_ports presetn]
 
 # clock domain crossings

@@ -53,3 +53,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the clocks are asynchronous, so a hold check from clk into pclk has no fixed edge pair
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# presetn is held high while shifting, because test_mode lets it reset the APB domain directly, so its one
+# path into clk, to the synchronizer of the APB domain's reset level, carries nothing to time
+set_false_path -from [get_ports presetn] -to [get_clocks clk]

@@ -98,7 +98,7 @@ eco4_session_line = if FLOW_RESULTS=$(abspath $(1)) SDC_FILE=$(2) SHIFT_SDC_FILE
     tail -n 30 $(1)/logs/$(6); echo "flow: $(5) failed, see $(1)/logs/$(6)"; exit 1; \
   fi
 
-# $(call eco4_stage,START_FOLDER,RESULTS,TABLE,FUNC_SDC,SHIFT_SDC,VT_TAGS)
+# $(call eco4_stage,START_FOLDER,RESULTS,TABLE,FUNC_SDC,SHIFT_SDC,VT_TAGS[,NEW_NET_PREFIX])
 define eco4_stage
 	@test -n "$(PNR)" || { echo "PNR is not defined (tools/tools.mk)"; exit 1; }
 	@rm -rf $(2)
@@ -106,10 +106,10 @@ define eco4_stage
 	@echo "flow: ECO stage $(1) -> $(2) with $(3)"
 	@echo "start $$(date +%s)" > $(2)/logs/times.txt
 	$(PYTHON) $(FLOW_DIR)/eco4_splice.py changed --table $(3) --spef $(1)/final.spef --nets $(2)/eco4_table_nets.txt \
-	  --spef-out $(2)/start_kept.spef
+	  --spef-out $(2)/start_kept.spef --new-prefix $(or $(7),eco4_)
 	$(call eco4_session,$(2),$(4),$(5),$(6),eco4_edit.tcl,eco4_edit.log,ECO_START_DB=$(abspath $(1)/final.odb) \
 	  ECO_START_SPEF=$(abspath $(1)/final.spef) ECO_KEPT_SPEF=$(abspath $(2)/start_kept.spef) \
-	  ECO_TABLE=$(abspath $(3)) ECO_CRITICAL_PS=$(ECO4_CRITICAL_PS))
+	  ECO_TABLE=$(abspath $(3)) ECO_CRITICAL_PS=$(ECO4_CRITICAL_PS) ECO_NEW_PREFIX=$(or $(7),eco4_))
 	diff $(2)/eco4_table_nets.txt $(2)/eco4_changed_nets.txt
 	$(call eco4_session,$(2),$(4),$(5),$(6),eco4_route.tcl,eco4_route.log,ECO_EDIT_DEF=$(abspath $(2)/eco4_edit.def) \
 	  ECO_HELD_NETS=$(abspath $(2)/eco4_held_nets.txt) ECO_CHANGED_NETS=$(abspath $(2)/eco4_changed_nets.txt) \
@@ -130,7 +130,7 @@ define eco4_stage
 	$(PYTHON) $(FLOW_DIR)/eco4_splice.py take --routed $(2)/eco4_route.def --nets $(2)/eco4_routed_nets.txt \
 	  --out $(2)/eco4_wires.txt
 	$(call eco4_session,$(2),$(4),$(5),$(6),eco4_finish.tcl,eco4_finish.log,ECO_WIRES=$(abspath $(2)/eco4_wires.txt) \
-	  ECO_CHANGED_NETS=$(abspath $(2)/eco4_routed_nets.txt) ECO_TABLE=$(abspath $(3)))
+	  ECO_CHANGED_NETS=$(abspath $(2)/eco4_routed_nets.txt) ECO_TABLE=$(abspath $(3)) ECO_NEW_PREFIX=$(or $(7),eco4_))
 	$(PYTHON) $(FLOW_DIR)/eco4_splice.py compare --start $(1)/final.def --final $(2)/final.def \
 	  --nets $(2)/eco4_routed_nets.txt | tee $(2)/reports/eco4_nets.rpt
 	cp $(1)/scan_chains.txt $(2)/scan_chains.txt

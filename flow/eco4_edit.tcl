@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] vt_common.tcl]
 
+# new nets of the table start with the ECO's prefix
+set new_prefix [expr {[info exists ::env(ECO_NEW_PREFIX)] ? $::env(ECO_NEW_PREFIX) : "eco4_"}]
+
 set_thread_count $::env(FLOW_THREADS)
 set critical_window $::env(ECO_CRITICAL_PS)
 load_routed $::env(ECO_START_DB) $::env(ECO_START_SPEF)
@@ -163,8 +166,8 @@ foreach row $rows {
   }
   set net [$block findNet $to_net]
   if {$net eq "NULL"} {
-    if {![string match eco4_* $to_net]} {
-      error "net $to_net is neither in the layout nor a new eco4_ net"
+    if {![string match ${new_prefix}* $to_net]} {
+      error "net $to_net is neither in the layout nor a new ${new_prefix} net"
     }
     set net [odb::dbNet_create $block $to_net]
     incr created
@@ -243,7 +246,7 @@ dict for {name figures} $taps {
 note "new pins (ps, changed nets estimated): instance/pin, setup slack, hold slack"
 foreach row $rows {
   lassign $row instance pin from_net to_net
-  if {[string match eco4_* $to_net]} {
+  if {[string match ${new_prefix}* $to_net]} {
     set pin_sta [sta::db_to_sta_pin [[$block findInst $instance] findITerm $pin]]
     set setup [get_property $pin_sta slack_max]
     set hold [get_property $pin_sta slack_min]

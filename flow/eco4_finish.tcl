@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] vt_common.tcl]
 
+# new nets of the table start with the ECO's prefix
+set new_prefix [expr {[info exists ::env(ECO_NEW_PREFIX)] ? $::env(ECO_NEW_PREFIX) : "eco4_"}]
+
 read_db $results_dir/eco4_edit.odb
 set block [ord::get_db_block]
 
@@ -118,7 +121,7 @@ close $input
 puts $report "new pins (ps, extracted): instance/pin, setup slack SS, hold slack FF"
 foreach row $rows {
   lassign $row instance pin from_net to_net
-  if {![string match eco4_* $to_net]} {
+  if {![string match ${new_prefix}* $to_net]} {
     continue
   }
   set sta_pin [sta::db_to_sta_pin [[$block findInst $instance] findITerm $pin]]

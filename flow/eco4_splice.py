@@ -56,6 +56,7 @@ def main():
     changed.add_argument("--spef", required=True)
     changed.add_argument("--nets", required=True)
     changed.add_argument("--spef-out", required=True)
+    changed.add_argument("--new-prefix", default="eco4_")
     take = sub.add_parser("take")
     take.add_argument("--routed", required=True)
     take.add_argument("--nets", required=True)
@@ -70,7 +71,7 @@ def main():
         with open(args.nets, "w") as out:
             out.write("\n".join(names) + "\n")
         kept, dropped = filter_spef(args.spef, args.spef_out, names)
-        if dropped + sum(name.startswith("eco4_") for name in names) != len(names):
+        if dropped + sum(name.startswith(args.new_prefix) for name in names) != len(names):
             sys.exit(f"eco4_splice: {dropped} of the table's {len(names)} nets found in {args.spef}")
         print(f"eco4_splice: {len(names)} nets in the table; {kept} nets keep their routed parasitics")
         return

@@ -13,7 +13,7 @@ BENCH_PERIOD_NS := 0.943
 ECO2_LEAKAGE_MAX_MW ?= 0.2491
 G1150_ECO1_LEAKAGE_MAX_MW ?= 0.2818
 
-BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3
+BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3 eco5 g1150-eco4
 
 # release 1.1, the functional ECO of the 1.0 layout
 BLOCK_eco1_DIR := $(ECO1_DIR)
@@ -96,7 +96,7 @@ BLOCK_eco4_SOURCES := $(ECO4_SRC)
 BLOCK_eco4_DESIGN := $(ECO4_SRC)/design.json
 BLOCK_eco4_SYNTH := $(ECO4_SYNTH_DIR)/wms.v
 BLOCK_eco4_PERIOD_NS := 0.943
-BLOCK_eco4_CONFIG := signoff/wms_eco4.toml
+BLOCK_eco4_CONFIG := signoff/release15/wms_eco4.toml
 BLOCK_eco4_SDC := constraints/wms_func.sdc
 BLOCK_eco4_SHIFT_SDC := constraints/wms_shift.sdc
 BLOCK_eco4_VT_TAGS := R L
@@ -110,7 +110,7 @@ BLOCK_g1150-eco3_SOURCES := $(ECO4_SRC)
 BLOCK_g1150-eco3_DESIGN := $(G1150_DIR)/eco3/src/design.json
 BLOCK_g1150-eco3_SYNTH := $(G1150_ECO3_SYNTH_DIR)/wms.v
 BLOCK_g1150-eco3_PERIOD_NS := $(G1150_PERIOD_NS)
-BLOCK_g1150-eco3_CONFIG := signoff/wms_1150_eco3.toml
+BLOCK_g1150-eco3_CONFIG := signoff/release15/wms_1150_eco3.toml
 BLOCK_g1150-eco3_SDC := $(G1150_SDC)
 BLOCK_g1150-eco3_SHIFT_SDC := $(G1150_SHIFT_SDC)
 BLOCK_g1150-eco3_VT_TAGS := $(G1150_VT_TAGS)
@@ -118,6 +118,36 @@ BLOCK_g1150-eco3_LEAKAGE_MAX_MW := $(G1150_ECO1_LEAKAGE_MAX_MW)
 BLOCK_g1150-eco3_EXTRA_CHECKS := spare_check
 BLOCK_g1150-eco3_ECO_TABLE := eco/wms_1150_eco3_table.csv
 BLOCK_g1150-eco3_START := g1150-eco2
+
+# release 1.6, the reset mends of both ECO blocks, on release 1.6's patched sources and bench; the spare
+# list and checks read both ECOs' tables, and the spares start from release 1.4's list
+BLOCK_eco5_DIR := $(ECO5_DIR)
+BLOCK_eco5_SOURCES := $(ECO5_SRC)
+BLOCK_eco5_DESIGN := $(ECO5_SRC)/design.json
+BLOCK_eco5_SYNTH := $(ECO5_SYNTH_DIR)/wms.v
+BLOCK_eco5_PERIOD_NS := 0.943
+BLOCK_eco5_CONFIG := signoff/wms_eco4.toml
+BLOCK_eco5_SDC := constraints/wms_func.sdc
+BLOCK_eco5_SHIFT_SDC := constraints/wms_shift.sdc
+BLOCK_eco5_VT_TAGS := R L
+BLOCK_eco5_LEAKAGE_MAX_MW := $(ECO2_LEAKAGE_MAX_MW)
+BLOCK_eco5_EXTRA_CHECKS := spare_check
+BLOCK_eco5_ECO_TABLE := $(ECO5_TABLES)
+BLOCK_eco5_START := eco3
+
+BLOCK_g1150-eco4_DIR := $(G1150_ECO4_DIR)
+BLOCK_g1150-eco4_SOURCES := $(ECO5_SRC)
+BLOCK_g1150-eco4_DESIGN := $(G1150_ECO4_SRC)/design.json
+BLOCK_g1150-eco4_SYNTH := $(G1150_ECO4_SYNTH_DIR)/wms.v
+BLOCK_g1150-eco4_PERIOD_NS := $(G1150_PERIOD_NS)
+BLOCK_g1150-eco4_CONFIG := signoff/wms_1150_eco3.toml
+BLOCK_g1150-eco4_SDC := $(G1150_SDC)
+BLOCK_g1150-eco4_SHIFT_SDC := $(G1150_SHIFT_SDC)
+BLOCK_g1150-eco4_VT_TAGS := $(G1150_VT_TAGS)
+BLOCK_g1150-eco4_LEAKAGE_MAX_MW := $(G1150_ECO1_LEAKAGE_MAX_MW)
+BLOCK_g1150-eco4_EXTRA_CHECKS := spare_check
+BLOCK_g1150-eco4_ECO_TABLE := $(G1150_ECO4_TABLES)
+BLOCK_g1150-eco4_START := g1150-eco2
 
 # A fact that an include order or a renamed variable left empty would point a block at the wrong files.
 $(foreach block,$(BLOCKS),$(foreach fact,DIR SOURCES DESIGN SYNTH PERIOD_NS CONFIG SDC SHIFT_SDC VT_TAGS, \
@@ -145,7 +175,7 @@ block_make = $(MAKE) --no-print-directory -f $(BLOCKS_MAKEFILE) $(addprefix -o ,
   SHIFT_SDC_FILE=$(BLOCK_$(1)_SHIFT_SDC) FUNC_SDC=$(BLOCK_$(1)_SDC) FLOW_VT_TAGS='$(BLOCK_$(1)_VT_TAGS)' \
   CHECKS_DIR=$(call block_checks,$(1)) POWER_DIR=$(call block_power,$(1)) HANDOFF_DIR=$(call block_handoff,$(1)) \
   HANDOFF_NAME=handoff STAMP_DIR=$(2)/stamps ECO1_DIR=$(2)/unused/eco1 G1150_DIR=$(2)/unused/g1150 \
-  ECO4_DIR=$(2)/unused/eco4 CHECK_THREADS=$(CHECK_THREADS) HANDOFF_THREADS=$(HANDOFF_THREADS)
+  ECO4_DIR=$(2)/unused/eco4 ECO5_DIR=$(2)/unused/eco5 CHECK_THREADS=$(CHECK_THREADS) HANDOFF_THREADS=$(HANDOFF_THREADS)
 block_checks_make = $(call block_make,$(1),$(call block_checks,$(1)))
 block_handoff_make = $(call block_make,$(1),$(call block_handoff,$(1))/work)
 
@@ -266,7 +296,7 @@ define block_rules
 layout-$(1): $(or $(BLOCK_$(1)_BUILD),$(call block_flow,$(1))/final.gds)
 	@$$(call block_files_check,$(1),$(call block_layout,$(1)))
 
-sources-$(1): $(BLOCK_$(1)_SYNTH) $(BLOCK_$(1)_DESIGN) $(BLOCK_$(1)_SOURCES)/design.json
+sources-$(1): $(BLOCK_$(1)_SYNTH) $(BLOCK_$(1)_DESIGN) $(BLOCK_$(1)_SOURCES)/design.json $(BLOCK_$(1)_ECO_TABLE)
 	@$$(call block_files_check,$(1),$(strip $(BLOCK_$(1)_SYNTH) $(call block_benches,$(1)) $(call block_rtl,$(1)) \
 	  $(BLOCK_$(1)_ECO_TABLE)))
 
@@ -324,7 +354,7 @@ $(foreach sources,$(sort $(foreach block,$(BLOCKS),$(BLOCK_$(block)_SOURCES))),$
 
 # The plain hand-off targets serve the shipped blocks of every release from 1.1 on; release 1.0's keep
 # the names handoff-1.0, handoff-1.0-check and handoff-1.0-check-bad.
-HANDOFF_BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3
+HANDOFF_BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3 eco5 g1150-eco4
 
 .PHONY: handoff handoff-check handoff-check-bad
 

@@ -10,7 +10,7 @@ spare_5_ff1,D,spare_5_lo,eco5_running_sync_n,"apb_in_reset: second stage, holdin
 spare_5_ff1,QN,,eco5_apb_in_reset_n,"apb_in_reset: second stage, holding the inverse; QN on new net"
 spare_5_inv0,A,spare_5_lo,eco5_apb_in_reset_n,apb_in_reset for the request synchronizer's second stage; A on new net
 spare_5_inv0,Y,,eco5_apb_in_reset,apb_in_reset for the request synchronizer's second stage; Y on new net
-spare_5_inv1,Y,,eco5_one,logic one for the pins of core_hold's next value that leave the core reset; Y on new net
+spare_5_inv1,Y,,eco5_one,logic one for the pins of core_hold's next value that leave the reset's complement; Y on new net
 spare_5_aoi22,A1,spare_5_lo,_003628_,"xfer_ack's next value: the synchronized request, held low only while a core reset finds it low; A1 on ack_n, an existing net"
 spare_5_aoi22,A2,spare_5_lo,net3620,"xfer_ack's next value: the synchronized request, held low only while a core reset finds it low; A2 on rst, an existing net"
 spare_5_aoi22,B1,spare_5_lo,_003629_,"xfer_ack's next value: the synchronized request, held low only while a core reset finds it low; B1 on req_sync_n, an existing net"
@@ -21,7 +21,6 @@ _079193_,B,net3620,eco5_apb_in_reset,"u_apb.u_req_sync.stage2 is cleared by apb_
 u_apb.xfer_ack$_DFFE_PP_,D,_035881_,eco5_ack_d,xfer_ack takes its new next value
 _090013_,A1,net3636,eco5_one,core_hold keeps its value through a core reset
 _090013_,B1,net3636,eco5_one,core_hold keeps its value through a core reset
-_078256_,C,net3620,spare_5_lo,core_hold keeps its value through a core reset
 _065508_,A1,net3637,eco5_one,core_hold keeps its value through a core reset
 _065509_,A1,net3638,eco5_one,core_hold keeps its value through a core reset
 _065510_,A1,net3638,eco5_one,core_hold keeps its value through a core reset

@@ -40,7 +40,7 @@ REASONS = {
     "ff0": "apb_running_sync: first stage of the APB reset level in the clk domain",
     "ff1": "apb_in_reset: second stage, holding the inverse",
     "inv0": "apb_in_reset for the request synchronizer's second stage",
-    "inv1": "logic one for the pins of core_hold's next value that leave the core reset",
+    "inv1": "logic one for the pins of core_hold's next value that leave the reset's complement",
     "aoi22": "xfer_ack's next value: the synchronized request, held low only while a core reset finds it low",
 }
 
@@ -207,7 +207,9 @@ def main():
                          "reason": f"{REASONS[cell]}; {pin} on {why}"})
 
     # existing pins: the request synchronizer leaves the core reset for apb_in_reset, the acknowledge
-    # takes its new next value, and core_hold's next value loses the core reset where only core_hold sees it
+    # takes its new next value, and core_hold's next value loses the reset's complement where only
+    # core_hold sees it; a pin on the reset itself stays, since the take already holds core_hold in reset,
+    # and the check below shows the result
     moved = []
     for register in REQ_STAGES:
         instance = block.register(register)
@@ -231,11 +233,11 @@ def main():
             for pin, net in sorted(pins.items()):
                 if pin in functions.get(master, {}):
                     continue
-                if net not in family["rst_n"] and net not in family["rst"]:
+                if net not in family["rst_n"]:
                     continue
                 if not reach_registers(netlist, functions, out) <= holds:
                     continue
-                target = "eco5_one" if net in family["rst_n"] else f"spare_{cluster}_lo"
+                target = "eco5_one"
                 item = (gate, pin, net, target, "core_hold keeps its value through a core reset")
                 if item not in moved:
                     moved.append(item)

@@ -22,6 +22,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 # the tester drives the resets straight past the synchronizers and holds the root gates open
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds presetn high while shifting, because test_mode lets it reset the APB domain directly
+set_case_analysis 1 [get_ports presetn]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -53,6 +55,3 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the clocks are asynchronous, so a hold check from clk into pclk has no fixed edge pair
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# presetn is held high while shifting, because test_mode lets it reset the APB domain directly, so its one
-# path into clk, to the synchronizer of the APB domain's reset level, carries nothing to time
-set_false_path -from [get_ports presetn] -to [get_clocks clk]

@@ -107,7 +107,7 @@ with open(table_file) as handle:
     rows = list(csv.DictReader(handle))
 used_clusters = sorted({int(spare_pattern.match(row["instance"]).group(1)) for row in rows
                         if spare_pattern.match(row["instance"])})
-new_nets = {row["to_net"] for row in rows if row["to_net"].startswith("eco4_")}
+new_nets = {row["to_net"] for row in rows if re.match(r"eco\d_", row["to_net"])}
 if not used_clusters or not new_nets:
     fail(f"no used spares or new nets in {table_file}")
 

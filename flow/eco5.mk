@@ -140,3 +140,10 @@ eco5_handshake_bad: $(ECO5_SRC)/design.json
 	@grep -q 'wms_apb.sv:[0-9]*: .*$(SIM_ASSERTION_FAILED)' $(ECO5_HANDSHAKE_BAD)/apb_reset.log \
 	  || { echo "eco5_handshake_bad: the transfer word assertions did not fire"; exit 1; }
 	@echo "eco5_handshake_bad: with the request synchronizer on the core reset both runs failed, as they must"
+
+# pictures of both layouts with the clusters and new nets of both ECOs (doc/images/wms_eco5.png is a copy
+# of the first)
+.PHONY: eco5-image
+eco5-image: $(ECO5_FLOW)/final.odb $(G1150_ECO4_FLOW)/final.odb $(ECO5_TABLES) $(G1150_ECO4_TABLES) $(FLOW_DIR)/eco4_image.py
+	$(call eco4_image_run,$(ECO5_FLOW),$(ECO5_TABLES),wms_eco5.png)
+	$(call eco4_image_run,$(G1150_ECO4_FLOW),$(G1150_ECO4_TABLES),wms_1150_eco4.png)

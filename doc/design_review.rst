@@ -12,7 +12,9 @@ review of the plan for release 1.2, the 1.15 GHz grade of release 1.1's RTL. T1 
 review of the plan for release 1.3, the leakage recovery of both shipped blocks by a change of
 threshold-voltage flavour. U1 to U4 came from the review of the plan for release 1.4, the spare cells of
 both shipped blocks, and V1 to V3 from the review of the plan for release 1.5, the metal-only functional
-ECO on both spare blocks. No target was relaxed to fix a finding.
+ECO on both spare blocks. W1 to W4 are faults at resets found in release 1.5's RTL after its release, and
+W5 a fault of the same cause found while mending W2; release 1.6 fixes all five. No target was relaxed to
+fix a finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -344,3 +346,53 @@ built or run, the row says "not run yet".
        (specification, section Metal-only ECO); the places come from the layout.
      - The ECO table and the stage's report of the spares used by cluster, and sign-off's electrical
        check on both ECO layouts (runs eco4-1 and release-1.5).
+   * - W1
+     - A one-cycle core reset within three cycles after a row issue, then a second job: the crossbar's
+       ``bank_latency`` assertion fires at the first edges of the search branch clock after the second job
+       arrives, because ``$past`` keeps the samples taken before the reset while the reset cleared the
+       issue stages. A power-up reset of fewer than five edges does the same. Every result is right.
+     - medium
+     - The assertion expects a row only where the reset was low at each of the four edges that carry it.
+       The other assertions that look back (shear latency, source return, row spacing) are implications
+       from a valid that the reset clears, so history from before a reset cannot make them fail.
+     - Bench run ``core_reset`` (sweep of the reset's phase over a search), which fails on release 1.5's
+       RTL (``make eco5_bench_base``).
+   * - W2
+     - A core reset whose first edge meets the ``pclk`` edge at which the APB side copies ``core_hold``
+       into ``prdata`` clears the word as it is copied, while ``pslverr`` is still low, so a STATUS or
+       JOBS_DONE read ends OKAY with a word that neither the core nor the register held.
+     - high
+     - ``core_hold`` has no reset and loads only when the core takes a read, so it holds from the
+       acknowledge until the APB side has copied it. An assertion checks that it changes only at a take.
+     - Bench run ``core_reset`` (sweep of a one-cycle core reset over JOBS_DONE and STATUS reads), which
+       fails on release 1.5's RTL (``make eco5_bench_base``).
+   * - W3
+     - An APB reset whose first acting ``pclk`` edge meets the ``clk`` edge at which the core takes the
+       transfer word sets the word to the reset values at that instant, so each bit settles either way and
+       a job waiting at the port runs with ``STEPS`` and ``INIT_STEP`` that SEARCH never held.
+     - high
+     - The core takes the APB domain's reset level (``presetn`` high and ``prst`` low) through two
+       flip-flops, ``apb_in_reset``, which holds its request synchronizer clear from before the word can
+       change until the APB reset has ended (specification, section Clocks and resets). Two assertions
+       check that the word is steady from the ``clk`` edge before a take to the edge after it.
+     - Bench run ``apb_reset`` (sweep of the APB reset's phase across the take); the assertions fire on a
+       copy whose request synchronizer follows the core reset again (``make eco5_handshake_bad``).
+   * - W4
+     - At power-up the core's request synchronizer, reset only by the core reset, can pass the APB side's
+       unreset request once the core reset ends, and the core takes a configuration from the flip-flops'
+       power-up state (about one start state in eleven) while ``presetn`` is still low.
+     - high
+     - The level of W3 holds the request synchronizer clear while ``presetn`` is low. The documents state
+       that ``presetn`` must be sampled low by two rising ``pclk`` edges at power-up, and not an order of
+       the resets.
+     - Bench run ``apb_reset`` from power-up; from start state 5 it fails on release 1.5's RTL
+       (``make eco5_bench_base``).
+   * - W5
+     - With ``core_hold`` steady alone, a core reset a few cycles before the APB side copies the word
+       clears the core's acknowledge while the request is still up, and the core takes the read a second
+       time and loads the word again at about the copying edge.
+     - high
+     - The core reset no longer clears the request synchronizer or the acknowledge, and the core takes no
+       request while in reset, so an acknowledged request is never taken twice.
+     - Bench run ``core_reset``, which fails, and an assertion that fires, on a copy whose request
+       synchronizer follows the core reset (``make eco5_handshake_bad``).

@@ -315,8 +315,10 @@ reset, so the clock of a domain must run while its reset is low.
 
 A domain may be reset alone, with the outcome given in the Thamesbank-WMS interface document, section
 Resets. After a core reset ``job_ready`` stays low until the APB domain has transferred the configuration,
-so ``pclk`` must run and the APB domain must be out of reset before the first job is taken. In
-``test_mode`` both reset pins act directly on the flip-flops.
+so ``pclk`` must run and the APB domain must be out of reset before the first job is taken. At power-up
+``presetn`` must be low across two rising ``pclk`` edges. The resets may then rise in either order, since
+the core takes no transfer from the APB domain while that domain's reset level, which it synchronizes
+itself, shows the reset. In ``test_mode`` both reset pins act directly on the flip-flops.
 
 APB
 ---
@@ -349,7 +351,7 @@ Every port, shift mode                         both    as above  3 ns         3 
 The ready of each data interface, and ``res_ready`` on the result interface, has the same budget as the
 interface's data. In the rows marked "both", ``presetn``, the APB ports, ``scan_in[8]`` and ``scan_out[8]``
 are timed on ``pclk`` and every other port on ``clk``. ``rst_n`` and ``presetn`` also have a maximum delay
-of 943 ps from the pin and no hold check, because only their synchronizers take them in functional mode.
+of 943 ps from the pin and no hold check, because only synchronizers take them in functional mode.
 The encoder core must meet the same budgets from its side, counted from the same clock edge at its
 registers.
 
@@ -442,10 +444,12 @@ Every flip-flop of the logic is a scan flip-flop on one of nine chains. Chains 0
 flip-flops (1,482 in chain 0 and 1,483 in each of the others) and chain 8 the 101 ``pclk`` flip-flops. No
 chain crosses a clock domain, and each stage inverts the shifted data, so a chain's output is the inverse
 of its input after an odd number of stages. The 100 spare flip-flops of release 1.4 are on no chain, so
-scan does not test them. In release 1.5 six of them hold the registers of the framing flags and
-``tile_select``, which scan therefore does not test either. In shift, both clocks run at 100 MHz from
-the tester with ``scan_en`` and ``test_mode`` high. In functional operation both must be held low. The
-constraints cover these two modes only.
+scan does not test them. Six of them hold the registers of the framing flags and
+``tile_select`` (release 1.5), and two the core's synchronizer of the APB domain's reset level (release
+1.6), which scan therefore does not test either. In shift, both clocks run at 100 MHz from
+the tester with ``scan_en`` and ``test_mode`` high. In functional operation both must be held low. ``presetn`` must be held
+high while shifting, because ``test_mode`` lets it reset the APB domain directly. The constraints cover
+these two modes only.
 
 Figures handed over
 -------------------

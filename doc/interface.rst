@@ -243,9 +243,15 @@ low, and is answered when it ends. The core keeps running, so ``job_ready`` is n
 jobs whose header is accepted before it lands use the old values. STATUS, JOBS_DONE and the framing flags are
 held in the core and do not change at an APB reset.
 
-The two resets may overlap. When an APB reset acts between the end of a core reset and the core's
-acknowledge of the configuration transfer that answers it, the core takes the registers' reset values
-(``STEPS`` 4, ``INIT_STEP`` 64), and a job waiting at the port runs with what SEARCH holds.
+The two resets may overlap and may end in either order. When an APB reset acts between the end of a core
+reset and the core's acknowledge of the configuration transfer that answers it, the core takes the
+registers' reset values (``STEPS`` 4, ``INIT_STEP`` 64), and a job waiting at the port runs with what SEARCH
+holds. A transfer that the core takes before the APB reset acts brings the whole old word. At power-up
+``presetn`` must be sampled low by two rising ``pclk`` edges, and the core takes no transfer before the APB
+reset has acted.
+
+A STATUS or JOBS_DONE read whose transfer meets a core reset returns the value that the register held
+before the reset, or completes with ``pslverr``.
 
 A SEARCH write in progress when a core reset acts completes with OKAY or with ``pslverr``, depending on
 where the reset falls against the write's transfer, because a core reset shorter than a ``pclk`` period can

@@ -2,11 +2,48 @@ Thamesbank-WMS release notes
 ============================
 
 Thamesbank-WMS is one flat block, ``wms``, in ASAP7 with 18 ``fakeram_256x64`` macros. Every release is a
-routed block built from this repository, which rebuilds releases 1.0 to 1.4 byte for byte. The releases
+routed block built from this repository, which rebuilds releases 1.0 to 1.5 byte for byte. The releases
 share the repository's RTL, constraint bodies and flow scripts. The 1.1 change lives in
-``eco/wms_eco1.patch``, release 1.3's in the swap stage, ``flow/vt_swap.tcl``, and release 1.5's in
-``eco/wms_eco4.patch`` with the ECO tables beside it. Every figure names the run in ``runs/`` that measured
-it.
+``eco/wms_eco1.patch``, release 1.3's in the swap stage, ``flow/vt_swap.tcl``, release 1.5's in
+``eco/wms_eco4.patch`` and release 1.6's in ``eco/wms_eco5.patch``, each with its ECO tables beside it.
+Every figure names the run in ``runs/`` that measured it.
+
+Release 1.6: reset mends
+------------------------
+
+Release 1.6 mends five faults at resets in both shipped blocks of release 1.5, again in the metal layers
+alone (design review, rows W1 to W5): the crossbar's latency assertion no longer fires after a core
+reset that meets a search; a STATUS or JOBS_DONE read that meets a core reset returns the value before
+the reset or ends with ``pslverr``, because the word read back has no reset and the core never takes an
+acknowledged request twice; the core sees the APB reset through a two-stage synchronizer of its own, so
+it takes the transfer word whole, old or reset, and at power-up takes nothing before the APB reset has
+acted (``presetn`` must be sampled low by two rising ``pclk`` edges). The configurations keep the names
+``wms_eco4`` and ``wms_1150_eco3`` and now judge the new layouts; release 1.5's are in
+``signoff/release15``. The RTL change is a third patch with two new bench runs, ``core_reset`` and
+``apb_reset``, which fail on release 1.5's sources. The specification describes the change in its
+sections Clocks and resets and Reset mends. The development run is eco5-1 and the release run
+release-1.6.
+
+=========================================== ============================== ==============================
+Figure (run release-1.6)                    ``wms_eco4``                   ``wms_1150_eco3``
+=========================================== ============================== ==============================
+ECO table rows, spares used, cluster        28, 6, 7                       27, 6, 5
+existing pins moved                         11                             10
+new nets, existing nets changed             6, 10                          6, 11
+cells added, removed, resized, moved        0, 0, 0, 0                     0, 0, 0, 0
+nets rerouted                               16                             17
+sign-off setup at SS (release 1.5)          SETUP1 (+11.63 ps)             SETUP2 (+2.43 ps)
+sign-off hold at FF (release 1.5)           HOLD1 (+8.92 ps)               HOLD2 (+10.90 ps)
+idle-window leakage at SS (release 1.5)     LEAK1 (0.2565 mW)              LEAK2 (0.2769 mW)
+=========================================== ============================== ==============================
+
+Closed in release 1.6: the four faults at resets found after release 1.5 and a fifth of the same cause, with a
+bench test for each that fails before the mend; the ECO tables and their generator with a check of every
+changed register's next value; both ECO layouts with exact goals and release 1.5's final DEF frozen; the
+crossing reasons of both configurations, true of the mended design; the documents' two false statements and
+eleven gaps at the ports and registers.
+
+Open in release 1.6: OPEN16
 
 Release 1.5: framing flags in each result
 -----------------------------------------

@@ -177,17 +177,29 @@ scan flip-flops have no asynchronous reset. ``rst_n`` and ``presetn`` each pass 
 (``wms_sync``) in their own domain, and ``test_mode`` selects the pin instead.
 
 The configuration registers are in the ``pclk`` domain and reach the core by a four-phase request and
-acknowledge handshake with held data. The core holds a configuration-needed level from its reset until a
-configuration transfer lands. The APB side synchronizes that level and answers it with a transfer of the
+acknowledge handshake with held data. The core takes a request only outside its own reset, and its
+acknowledge follows the synchronized request, so a core reset neither ends a transfer nor lets the core take
+an acknowledged request a second time. The word that a STATUS or JOBS_DONE read carries back
+(``core_hold``) has no reset and changes only when the core takes a read, so it stays as loaded from the
+acknowledge until the APB side has copied it. The core holds a configuration-needed level from its reset
+until a configuration transfer lands. The APB side synchronizes that level and answers it with a transfer of the
 whole register set, so a core reset of any length is always followed by a transfer. After an APB reset the
 APB side transfers its reset values on its own. A SEARCH write completes only when the core has taken it,
 and the outcome of one that meets a core reset is given in the interface document, section Resets.
 
-An APB reset sets the held transfer word to the registers' reset values (``STEPS`` 4, ``INIT_STEP`` 64).
-When the two resets overlap, the core's synchronizer can still hold a request that the APB side raised
-before its own reset, and the core then takes the word as the reset left it. The word therefore matches
-the register set after the reset, and a job that waits at the port runs with what SEARCH holds. In release
-1.0 the word reset to zero, and the core could take ``STEPS`` 0 and ``INIT_STEP`` 0 in this case.
+An APB reset sets the held transfer word to the registers' reset values (``STEPS`` 4, ``INIT_STEP`` 64)
+at the first ``pclk`` edge at which ``prst`` acts. The core sees the APB domain's reset as a level,
+``presetn`` high and ``prst`` low, taken through two flip-flops on ``clk`` (``apb_in_reset``), which holds
+the core's request synchronizer clear. The level falls as ``presetn`` falls, so it is in the core within
+two ``clk`` cycles, while ``prst`` acts only two ``pclk`` edges after its synchronizer has sampled the pin,
+and it rises two ``clk`` cycles after ``prst`` ends. A request raised before an APB reset is therefore
+either taken whole before the reset changes the word, or dropped, and the APB side's own transfer then
+brings the reset values. A job that waits at the port runs with the old word or with the reset word,
+never with a mixture. The margin rests on a ``pclk`` period longer than two ``clk`` periods and the
+synchronizer's resolution time, which 5 ns against 0.943 ns meets by about 2.5 ns. At power-up the same
+level holds the request synchronizer clear while ``presetn`` is low, so the core takes no request that the
+APB domain held before its reset acted, provided that ``presetn`` is sampled low by two rising ``pclk``
+edges.
 
 The core clock has three branches below root clock gates (``wms_icg`` on ``ICGx1_ASAP7_75t_R``) that stand
 next to the clock pin:
@@ -798,6 +810,55 @@ mid-traffic, and a read of ID. The patched testbench must fail on release 1.4's 
 The measured outcome goes into the record of the ECO stage's development run (run eco4-1) and the
 release record (run release-1.5).
 
+Reset mends
+-----------
+
+Release 1.6 mends the faults at resets of review rows W1 to W5 in both shipped blocks by a second
+metal-only ECO on release 1.5's routed layouts, with the same stage, rules and budgets as release 1.5's
+(section Metal-only ECO). The configurations keep the names ``wms_eco4`` and ``wms_1150_eco3``, whose
+locked limits they include, and now judge the new layouts, built into ``build/eco5`` and
+``build/g1150/eco4``. Release 1.5's configurations are kept in ``signoff/release15``.
+
+The RTL change is a third patch, ``eco/wms_eco5.patch``, on release 1.5's sources, and the bench's two new
+runs come with ``eco/wms_eco5_tb.patch``. The crossbar's latency assertion changes with no effect on logic.
+In the APB block the request synchronizer is cleared by ``apb_in_reset`` instead of the core reset, the
+acknowledge follows the synchronized request, the core takes no request in reset, and ``core_hold`` has no
+reset (section Clocks and resets). The clock control block gives the level ``apb_running``.
+
+``flow/eco5_table.py`` writes the tables ``eco/wms_eco5_table.csv`` and ``eco/wms_1150_eco4_table.csv``
+from release 1.5's layouts, in the form of section Metal-only ECO with new nets named ``eco5_*``. It uses
+the nearest cluster that release 1.5 left unused and these cells of it:
+
+=========== ========================================================================================
+Cell        Function
+=========== ========================================================================================
+AND2        ``apb_running``, from a net of ``presetn`` and one of ``prst``'s complement
+SDFHx1 x2   ``apb_running_sync`` and ``apb_in_reset``, the second taking the first's QN, both on the
+            ``clk`` leaf nearest the cluster
+INVx1       ``apb_in_reset`` from the second flip-flop's QN, for the synchronizer's NOR2 stage
+INVx1       a logic one, from its input on the cluster's tie net
+AOI22       ``xfer_ack``'s next value, the synchronized request held low only while a core reset finds
+            the acknowledge low
+=========== ========================================================================================
+
+Existing pins move as well: the core reset input of each request synchronizer stage goes to the
+``apb_in_reset`` net of its polarity, ``xfer_ack``'s D pin to the AOI22, and each input on the reset's
+complement of a gate that only ``core_hold``'s next values read goes to the logic one, so that
+``core_hold`` holds in reset through the take, which already includes the reset. Inputs on the reset itself
+stay, because with the take low they no longer reach ``core_hold``. The generator finds every net by its
+function, checks that each moved gate feeds only its registers, and checks the next values of the 37
+changed registers against the patch on 3,000 random assignments of their cones' leaves. ``make
+eco5-table-check`` shows that the committed tables are its output.
+
+In shift mode the tester holds ``presetn`` high, which the constraints state as a case, so its new path
+into ``clk`` is not timed there; the functional constraints bound it by its 943 ps maximum delay. Every other target of section
+Metal-only ECO holds, against release 1.5's figures, and ``nets_rerouted`` is the ECO's count of changed
+nets. The spare check and the hand-off list read both ECOs' rows. The two new flip-flops are on no scan
+chain.
+
+The measured outcome goes into the record of the development run (run eco5-1) and the release record
+(run release-1.6).
+
 Verification
 ------------
 
@@ -827,6 +888,14 @@ reset       Resets of each domain alone, in mid-traffic and with an access in th
 apb         Register accesses and errors, and SEARCH writes against running and held jobs
 workload    Back-to-back 64x64 jobs, for the sub-block period and the activity for power
 edges       Outcomes of single levels at the ends of the controller's look-ahead table
+framing     Framing errors of fills and source loads, and the flags that each result carries
+core_reset  One-cycle core resets over a sweep of phases across a search with ``STEPS`` 1 (the next
+            job's result and the crossbar's latency assertion), and across JOBS_DONE and STATUS reads,
+            each of which must end OKAY with the value before the reset or with ``pslverr``
+apb_reset   From power-up, ``rst_n`` released after five ``clk`` edges and ``presetn`` at 40 ns with a
+            job offered at once, which must run with ``STEPS`` 4 and ``INIT_STEP`` 64; then APB resets
+            over a sweep of phases across the core's take of the transfer that answers a core reset,
+            each job running with the whole old word or the whole reset word
 =========== ==========================================================================================
 
 Level outcomes

@@ -103,3 +103,8 @@ release-1.5-2-handoff,2026-12-23,b8f4a35,hand-off,1,,,,,,,,make handoff handoff-
 release-1.5-2-release,2026-12-23,b8f4a35,sign-off,1,,,,,,,,signoff --release side by side in the release clone: wms_eco4 SIGNOFF PASS 30 (2442 s) and wms_1150_eco3 SIGNOFF PASS 30 (2508 s); equiv rtl mutants record pass on both; peak 37.3 GB; no build file rewritten,release-1.5
 eco4-2-idle-mutants,2026-12-23,b8f4a35,own checks,1,,,,,,,,idle-enables-bad-eco4 (after the release commit): the measurement's idle check failed all 8 runs on each of three idle-power copies of the patched sources (sign-off survivors 97 98 99); survivor 109 passed the measurement script; survivor 25 copies failed the loop limit at stages 6-8 and passed at 0-5 (drawn stage not identified),eco4-2
 ci-33256c7,2026-12-23,33256c7,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 8 top-level targets in 459 s (idle-enables-bad-eco4 and eco4_select_bad included),release-1.5
+eco5-1-table,2026-12-23,7a2fc20,ECO table,1,,,,,,,,flow/eco5_table.py on release 1.5's layouts: cluster 7 (19.2 um) and 5 (9.3 um); 29 and 28 connections; next values of 37 registers equal the mended RTL on 3000 random assignments; spare check failed the first tables (tie net spare_7_lo on an existing gate),eco5-1
+eco5-1-table2,2026-12-23,fe62691,ECO table,1,,,,,,,,tables revised: inputs on the core reset itself stay; 28 and 27 connections (11 and 10 existing pins moved); check of 37 registers passes,eco5-1
+eco5-1-layout,2026-12-23,fe62691,ECO stage,1,,,,,,,,16 and 17 nets changed (6 new each); stage setup SS 5.9 to 4.8 ps and 5.4 to 5.4 ps; hold FF 8.1 and 13.1 ps unchanged; every tap within budget; first stage stopped on the shift-mode presetn path (-2597.6 ps),eco5-1
+eco5-1-signoff,2026-12-23,7a2fc20,sign-off,1,,,,,,,,first layouts side by side: 28 passed each; constrained failed (shift false path) and record (exceptions 17 against 16); equiv rtl gatesim mutants crossings frozen goals pass; setup +11.63/+2.42 ps hold +8.92/+10.90 ps; 58 min; peak 37 GB,eco5-1
+eco5-1-bench,2026-12-23,7a2fc20,bench,1,,,,,,,,sign-off bench on the patched sources 16 of 16 (266 s); core_reset and apb_reset fail on release 1.5's sources (apb_reset from start state 5) and on a copy with the request synchronizer on the core reset,eco5-1

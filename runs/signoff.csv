@@ -84,16 +84,16 @@ wms_1150_eco3,bench_subblock_cycles,120.38
 wms_1150_eco3,cell_area_um2,9511.73
 wms_1150_eco3,core_area_um2,41483
 wms_1150_eco3,die_area_um2,43307.7
-wms_1150_eco3,excepted_endpoints,348
-wms_1150_eco3,exceptions,16
+wms_1150_eco3,excepted_endpoints,352
+wms_1150_eco3,exceptions,17
 wms_1150_eco3,hold_slack_ns,0.010903
 wms_1150_eco3,max_delays_ns,0.87
 wms_1150_eco3,period_ns,0.87
 wms_1150_eco3,power_mw,100.337
-wms_1150_eco3,setup_slack_ns,0.002427
-wms_1150_eco3,synth_cells,55325
-wms_1150_eco3,timed_endpoints,53931
-wms_1150_eco3,wire_length_um,478446
+wms_1150_eco3,setup_slack_ns,0.002417
+wms_1150_eco3,synth_cells,54391
+wms_1150_eco3,timed_endpoints,53933
+wms_1150_eco3,wire_length_um,478534
 wms_eco1,bench_busy_end_ns,197547
 wms_eco1,bench_busy_start_ns,1170.56
 wms_eco1,bench_cycles,212099
@@ -160,13 +160,13 @@ wms_eco4,bench_subblock_cycles,120.38
 wms_eco4,cell_area_um2,9382.73
 wms_eco4,core_area_um2,41483
 wms_eco4,die_area_um2,43307.7
-wms_eco4,excepted_endpoints,348
-wms_eco4,exceptions,16
+wms_eco4,excepted_endpoints,352
+wms_eco4,exceptions,17
 wms_eco4,hold_slack_ns,0.008922
 wms_eco4,max_delays_ns,0.943
 wms_eco4,period_ns,0.943
 wms_eco4,power_mw,94.6535
 wms_eco4,setup_slack_ns,0.011626
-wms_eco4,synth_cells,53718
-wms_eco4,timed_endpoints,53931
+wms_eco4,synth_cells,53616
+wms_eco4,timed_endpoints,53933
 wms_eco4,wire_length_um,477540

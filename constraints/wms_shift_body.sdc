@@ -22,8 +22,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 # the tester drives the resets straight past the synchronizers and holds the root gates open
 set_case_analysis 1 [get_ports test_mode]
-# the tester holds presetn high while shifting, because test_mode lets it reset the APB domain directly
-set_case_analysis 1 [get_ports presetn]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

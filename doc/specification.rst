@@ -850,8 +850,11 @@ function, checks that each moved gate feeds only its registers, and checks the n
 changed registers against the patch on 3,000 random assignments of their cones' leaves. ``make
 eco5-table-check`` shows that the committed tables are its output.
 
-In shift mode the tester holds ``presetn`` high, which the constraints state as a case, so its new path
-into ``clk`` is not timed there; the functional constraints bound it by its 943 ps maximum delay. Every other target of section
+In shift mode the tester holds ``presetn`` high, which release 1.6's shift constraints
+(``constraints/wms_eco5_shift.sdc`` and its grade's copy) state as a case, so the new path into ``clk`` is
+not timed there; the functional constraints bound it by its 943 ps maximum delay. The shared shift
+constraints stay as they were, because the earlier stages' choices read shift timing that a constant
+``presetn`` changes. Every other target of section
 Metal-only ECO holds, against release 1.5's figures, and ``nets_rerouted`` is the ECO's count of changed
 nets. The spare check and the hand-off list read both ECOs' rows. The two new flip-flops are on no scan
 chain.

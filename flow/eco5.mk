@@ -70,20 +70,26 @@ $(G1150_ECO4_TABLES): $(G1150_ECO3_TABLE) $(G1150_ECO4_TABLE)
 	$(call eco5_tables,$(G1150_ECO3_TABLE),$(G1150_ECO4_TABLE))
 
 # the ECO stage of release 1.5 with this ECO's table, its new nets named eco5_
+# The shift constraints hold presetn high, which only this release's path from presetn into clk needs; the
+# earlier stages keep theirs, since a constant presetn changes shift timing that their choices read.
+ECO5_SHIFT_SDC := constraints/wms_eco5_shift.sdc
+G1150_ECO5_SHIFT_SDC := constraints/wms_1150_eco5_shift.sdc
 ECO5_SETTINGS = $(ECO4_SETTINGS) eco5_
 
 $(ECO5_FLOW)/final.odb: $(ECO4_FLOW)/final.odb \
-    $(call stamp,eco5_flow,$(ECO4_SCRIPTS) $(ECO5_TABLE) constraints/wms_func.sdc constraints/wms_shift.sdc $(SDC_BODIES)) \
+    $(call stamp,eco5_flow,$(ECO4_SCRIPTS) $(ECO5_TABLE) constraints/wms_func.sdc $(ECO5_SHIFT_SDC) constraints/wms_shift.sdc \
+      $(SDC_BODIES)) \
     $(call stamp_text,eco5_flow_settings,$(ECO5_SETTINGS))
-	$(call eco4_stage,$(ECO4_FLOW),$(ECO5_FLOW),$(ECO5_TABLE),constraints/wms_func.sdc,constraints/wms_shift.sdc,R L,eco5_)
+	$(call eco4_stage,$(ECO4_FLOW),$(ECO5_FLOW),$(ECO5_TABLE),constraints/wms_func.sdc,$(ECO5_SHIFT_SDC),R L,eco5_)
 
 $(ECO5_FLOW)/final.gds: $(ECO5_FLOW)/final.odb $(call stamp,eco5_gds,$(FLOW_DIR)/merge_gds.py)
 	$(call vt_swap_gds,$(ECO5_FLOW),R L)
 
 $(G1150_ECO4_FLOW)/final.odb: $(G1150_ECO3_FLOW)/final.odb \
-    $(call stamp,g1150_eco4_flow,$(ECO4_SCRIPTS) $(G1150_ECO4_TABLE) $(G1150_SDC) $(G1150_SHIFT_SDC) $(SDC_BODIES)) \
+    $(call stamp,g1150_eco4_flow,$(ECO4_SCRIPTS) $(G1150_ECO4_TABLE) $(G1150_SDC) $(G1150_ECO5_SHIFT_SDC) $(G1150_SHIFT_SDC) \
+      $(SDC_BODIES)) \
     $(call stamp_text,g1150_eco4_flow_settings,$(ECO5_SETTINGS))
-	$(call eco4_stage,$(G1150_ECO3_FLOW),$(G1150_ECO4_FLOW),$(G1150_ECO4_TABLE),$(G1150_SDC),$(G1150_SHIFT_SDC),R L SL,eco5_)
+	$(call eco4_stage,$(G1150_ECO3_FLOW),$(G1150_ECO4_FLOW),$(G1150_ECO4_TABLE),$(G1150_SDC),$(G1150_ECO5_SHIFT_SDC),R L SL,eco5_)
 
 $(G1150_ECO4_FLOW)/final.gds: $(G1150_ECO4_FLOW)/final.odb $(call stamp,g1150_eco4_gds,$(FLOW_DIR)/merge_gds.py)
 	$(call vt_swap_gds,$(G1150_ECO4_FLOW),R L SL)

@@ -46,7 +46,7 @@ sdc = ["constraints/wms_1150_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wms_1150_shift.sdc"]
+sdc = ["constraints/wms_1150_eco5_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -46,7 +46,7 @@ sdc = ["constraints/wms_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wms_shift.sdc"]
+sdc = ["constraints/wms_eco5_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

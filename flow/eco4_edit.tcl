@@ -83,6 +83,11 @@ proc net_slack {net side {iterms ""}} {
   }
   foreach iterm $iterms {
     set value [get_property [sta::db_to_sta_pin $iterm] [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    # an untimed pin (a constant, or a false path in every mode) reports an infinite slack, which
+    # counts as no slack
+    if {$value ne "" && [string is double -strict $value] && abs($value) > 1e20} {
+      set value ""
+    }
     if {$value ne "" && ($worst eq "" || $value < $worst)} {
       set worst $value
     }

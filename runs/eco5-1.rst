@@ -70,7 +70,12 @@ The first ECO stage on the 1.06 GHz block stopped at the tap budget: in shift mo
 Sign-off's ``constrained`` check then failed (``pclk to clk: no bound on the paths to spare_7_ff0/D``). A
 bound of the 10 ns shift period failed ``sdc`` against the locked limit (``set_max_delay: 10 (at most
 0.943)``). The shift constraints now state the tester's level as a case (``set_case_analysis 1`` on
-``presetn``), so the path does not exist in shift mode; the functional bound of 943 ps is unchanged. The spare check failed the first tables
+``presetn``), so the path does not exist in shift mode; the functional bound of 943 ps is unchanged. Put
+into the shared shift body, the case changed the release build from the spare stage on (a clean clone of
+commit 4279b02 placed the spares with a largest register distance of 25.94 um, against 27.01 um), since
+a constant ``presetn`` changes shift timing that the earlier stages read; that run was stopped. The case
+now stands only in release 1.6's own shift files, which the ECO stage, the new configurations and the
+new blocks' checks use. The spare check failed the first tables
 (``tie net spare_7_lo reaches _071669_ pin C``): a core reset input of a gate in ``core_hold``'s value
 term had been tied low. Inputs on the reset itself now stay, since the take already holds ``core_hold``
 in reset, and the generator's check still passes.
@@ -96,7 +101,9 @@ failed for the false path above and ``record`` for the new exception (``exceptio
 the new synchronizer and the reasons of the new configurations), ``frozen`` and ``goals`` (16 and 17 nets
 rerouted, no cell added, removed, resized or moved) passed on both. Setup at SS was +11.63 ps and
 +2.42 ps, hold at FF +8.92 ps and +10.90 ps (release 1.5: +11.63, +2.43, +8.92, +10.90); 641 of 37,561
-compare points of ``rtl`` rest on random cycles. The layouts were then rebuilt with the revised tables (the
-shift constraints change no layout decision, since no stage holds a net on shift slack), and sign-off's
-``size``, ``slack``, ``exceptions``, ``constrained``, ``sdc`` and ``clocks`` checks were run on both with
-``--record`` to renew the figures that the mend moved in ``runs/signoff.csv``.
+compare points of ``rtl`` rest on random cycles. The layouts were then rebuilt with the revised tables (with the
+shift bound of 10 ns; ``build/eco5/flow`` cb1f5fdb/54851a12, ``build/g1150/eco4/flow`` 0b6f6e1a/b5845880),
+and sign-off's ``size``, ``slack``, ``exceptions``, ``constrained``, ``sdc`` and ``clocks`` checks were
+run on both, with the case in the shift constraints, with ``--record`` to renew the figures that the mend
+moved in ``runs/signoff.csv``. All six passed on both; ``exceptions`` is 17 and ``excepted_endpoints``
+352 on each.

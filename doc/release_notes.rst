@@ -32,9 +32,9 @@ existing pins moved                         11                             10
 new nets, existing nets changed             6, 10                          6, 11
 cells added, removed, resized, moved        0, 0, 0, 0                     0, 0, 0, 0
 nets rerouted                               16                             17
-sign-off setup at SS (release 1.5)          SETUP1 (+11.63 ps)             SETUP2 (+2.43 ps)
-sign-off hold at FF (release 1.5)           HOLD1 (+8.92 ps)               HOLD2 (+10.90 ps)
-idle-window leakage at SS (release 1.5)     LEAK1 (0.2565 mW)              LEAK2 (0.2769 mW)
+sign-off setup at SS (release 1.5)          +11.63 ps (+11.63)             +2.42 ps (+2.43)
+sign-off hold at FF (release 1.5)           +8.92 ps (+8.92)               +10.90 ps (+10.90)
+idle-window leakage at SS (release 1.5)     0.2565 mW (0.2565)             0.2769 mW (0.2769)
 =========================================== ============================== ==============================
 
 Closed in release 1.6: the four faults at resets found after release 1.5 and a fifth of the same cause, with a
@@ -43,7 +43,16 @@ changed register's next value; both ECO layouts with exact goals and release 1.5
 crossing reasons of both configurations, true of the mended design; the documents' two false statements and
 eleven gaps at the ports and registers.
 
-Open in release 1.6: OPEN16
+Open in release 1.6: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
+``leakage_wms_eco4``. Listed weaknesses: the eight spare flip-flops that the two ECOs use are on no scan
+chain, so scan does not test them; at power-up ``presetn`` must be sampled low by two rising ``pclk``
+edges, a rule of the interface document, and the margin of the APB reset level rests on a ``pclk`` period
+longer than two ``clk`` periods; from a random start state the design's older assertions can fire at the
+first two ``clk`` edges, before the reset synchronizer has filled, which sign-off's RTL runs (from zeros)
+do not show; the bench runs one lane count; a transfer word changed as the core takes it shows only
+through the design's assertions, since no simulation without metastability mixes its bits; the crossing
+reasons of the earlier releases' configurations still describe their own designs, which keep the faults;
+macro-dependent figures are estimates.
 
 Release 1.5: framing flags in each result
 -----------------------------------------

@@ -108,3 +108,6 @@ eco5-1-table2,2026-12-23,fe62691,ECO table,1,,,,,,,,tables revised: inputs on th
 eco5-1-layout,2026-12-23,fe62691,ECO stage,1,,,,,,,,16 and 17 nets changed (6 new each); stage setup SS 5.9 to 4.8 ps and 5.4 to 5.4 ps; hold FF 8.1 and 13.1 ps unchanged; every tap within budget; first stage stopped on the shift-mode presetn path (-2597.6 ps),eco5-1
 eco5-1-signoff,2026-12-23,7a2fc20,sign-off,1,,,,,,,,first layouts side by side: 28 passed each; constrained failed (shift false path) and record (exceptions 17 against 16); equiv rtl gatesim mutants crossings frozen goals pass; setup +11.63/+2.42 ps hold +8.92/+10.90 ps; 58 min; peak 37 GB,eco5-1
 eco5-1-bench,2026-12-23,7a2fc20,bench,1,,,,,,,,sign-off bench on the patched sources 16 of 16 (266 s); core_reset and apb_reset fail on release 1.5's sources (apb_reset from start state 5) and on a copy with the request synchronizer on the core reset,eco5-1
+release-1.6-signoff,2026-12-24,47713cf,sign-off,1,,,,,,,,make signoff SIGNOFF_FLAGS=--release in a clean clone: wms_eco4 and wms_1150_eco3 SIGNOFF PASS 30 each; own checks OPEN (leakage only) and PASS 8; clock comparison and table check pass; exit 0 in 5834 s; peak 36.8 GB; layouts equal the development build,release-1.6
+release-1.6-handoff,2026-12-24,47713cf,hand-off,1,,,,,,,,make handoff handoff-check: ten blocks read back; spare lists equal their databases; pin orders equal 1.0's; 788 s; every failing case failed as it must (eco5_bench_base and eco5_handshake_bad included; 176 s),release-1.6
+ci-47713cf,2026-12-24,47713cf,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 9 top-level targets in 585 s (ci-release16 included),release-1.6

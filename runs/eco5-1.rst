@@ -107,3 +107,8 @@ and sign-off's ``size``, ``slack``, ``exceptions``, ``constrained``, ``sdc`` and
 run on both, with the case in the shift constraints, with ``--record`` to renew the figures that the mend
 moved in ``runs/signoff.csv``. All six passed on both; ``exceptions`` is 17 and ``excepted_endpoints``
 352 on each.
+
+The own checks on the development ECO layouts passed on the grade (8 checks; leakage 0.2769 mW against
+0.2818 mW, idle ratio 5.16%) and on the 1.06 GHz block except its leakage target (0.2565 mW against
+0.2491 mW, the open row ``leakage_wms_eco4``; idle ratio 5.31%); the spare check read both ECOs' rows
+(45 spares used on each block).

@@ -111,3 +111,8 @@ eco5-1-bench,2026-12-23,7a2fc20,bench,1,,,,,,,,sign-off bench on the patched sou
 release-1.6-signoff,2026-12-24,47713cf,sign-off,1,,,,,,,,make signoff SIGNOFF_FLAGS=--release in a clean clone: wms_eco4 and wms_1150_eco3 SIGNOFF PASS 30 each; own checks OPEN (leakage only) and PASS 8; clock comparison and table check pass; exit 0 in 5834 s; peak 36.8 GB; layouts equal the development build,release-1.6
 release-1.6-handoff,2026-12-24,47713cf,hand-off,1,,,,,,,,make handoff handoff-check: ten blocks read back; spare lists equal their databases; pin orders equal 1.0's; 788 s; every failing case failed as it must (eco5_bench_base and eco5_handshake_bad included; 176 s),release-1.6
 ci-47713cf,2026-12-24,47713cf,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 9 top-level targets in 585 s (ci-release16 included),release-1.6
+eco5-1-record,2026-12-23,4279b02,sign-off,1,,,,,,,,signoff --only size slack exceptions constrained sdc clocks --record on both rebuilt ECO layouts with presetn held in shift: all six pass on both; exceptions 17 and excepted endpoints 352 each; a 10 ns shift bound had failed sdc (locked 943 ps limit),eco5-1
+eco5-1-own-checks,2026-12-23,4279b02,own checks,1,,,,,,,,own checks on the development ECO layouts: 1.06 GHz block all pass but leakage (0.2565 mW against 0.2491; idle ratio 5.31%); grade PASS 8 (leakage 0.2769 mW; idle ratio 5.16%); spare check with both ECOs' rows passes (45 spares used),eco5-1
+release-1.6-stopped-1,2026-12-23,4279b02,release build,1,,,,,,,,stopped: presetn held in the shared shift constraints moved the spare stage's placement (largest register distance 25.94 against 27.01 um); the case moved into release 1.6's own shift files,release-1.6
+ci-03f12ca,2026-12-23,03f12ca,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 9 top-level targets in 622 s,release-1.6
+release-1.6-stopped-2,2026-12-23,03f12ca,release build,1,,,,,,,,stopped: the ECO stage's tap budget failed on the presetn tap's infinite hold slack; an untimed pin now counts as no slack (47713cf),release-1.6

@@ -132,6 +132,31 @@ $(G1150_ECO4_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_eco4_wms_v,tools/synth.t
 	|| { tail -n 30 $(G1150_ECO4_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(G1150_ECO4_SYNTH_DIR)/synth.log
 
+# synthesis of release 1.7's patched sources with the settings of each block: the references for
+# equivalence of the two ECO layouts, not laid out
+ECO6_SYNTH_DIR = $(ECO6_DIR)/synth
+G1150_ECO5_SYNTH_DIR = $(G1150_DIR)/eco5/synth
+
+$(ECO6_SYNTH_DIR)/wms.v: $(call stamp,tools_eco6_wms_v,tools/synth.tcl $(ECO1_PATCH) $(ECO4_PATCH) $(ECO5_PATCH) \
+    $(ECO6_PATCH) $(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES)) | $(ECO6_SRC)/design.json
+	rm -rf $(ECO6_SYNTH_DIR)
+	mkdir -p $(ECO6_SYNTH_DIR)
+	SYNTH_DIR=$(ECO6_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO6_RTL)" FUNC_SDC=$(FUNC_SDC) \
+	$(GATESYN) --run-record $(ECO6_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(ECO6_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(ECO6_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(ECO6_SYNTH_DIR)/synth.log
+
+$(G1150_ECO5_SYNTH_DIR)/wms.v: $(call stamp,tools_g1150_eco5_wms_v,tools/synth.tcl $(ECO1_PATCH) $(ECO4_PATCH) \
+    $(ECO5_PATCH) $(ECO6_PATCH) $(RTL_FILES) $(G1150_SDC) $(SDC_BODIES)) | $(ECO6_SRC)/design.json
+	rm -rf $(G1150_ECO5_SYNTH_DIR)
+	mkdir -p $(G1150_ECO5_SYNTH_DIR)
+	SYNTH_DIR=$(G1150_ECO5_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(G1150_SYNTH_LIBS)" ASAP7_DIR=$(ASAP7_DIR) \
+	H_LANES=$(H_LANES) RTL_FILES="$(ECO6_RTL)" FUNC_SDC=$(G1150_SDC) SYNTH_LEAK_PRICE=$(G1150_LEAK_PRICE) \
+	$(GATESYN) --run-record $(G1150_ECO5_SYNTH_DIR)/synth.run.json tools/synth.tcl > $(G1150_ECO5_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -n 30 $(G1150_ECO5_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(G1150_ECO5_SYNTH_DIR)/synth.log
+
 # equivalence of a netlist with the rtl
 # an x of the reference is a free value that the netlist must match in every reachable state, so an x
 # that can be reached fails the proof; the x findings of the reference are printed for the record

@@ -43,6 +43,12 @@ ECO5_PATCH := eco/wms_eco5.patch
 ECO5_SRC = $(ECO5_DIR)/src
 ECO5_RTL = $(patsubst rtl/%,$(ECO5_SRC)/rtl/%,$(RTL_FILES))
 
+# release 1.7, the APB reset as the core sees it, as a metal-only ECO; its patch applies to release 1.6's copy
+ECO6_DIR ?= build/eco6
+ECO6_PATCH := eco/wms_eco6.patch
+ECO6_SRC = $(ECO6_DIR)/src
+ECO6_RTL = $(patsubst rtl/%,$(ECO6_SRC)/rtl/%,$(RTL_FILES))
+
 # release 1.2, the 1.15 GHz grade of release 1.1's sources, laid out anew
 G1150_DIR ?= build/g1150
 G1150_SDC := constraints/wms_1150_func.sdc
@@ -56,12 +62,15 @@ include flow/vt_swap.mk
 include flow/spare.mk
 include flow/eco4.mk
 include flow/eco5.mk
+include flow/eco6.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/blocks.mk
 include scripts/eco4_checks.mk
 include scripts/eco5_checks.mk
+include scripts/eco6_checks.mk
+include scripts/eco6_bench.mk
 include scripts/eco1.mk
 include scripts/g1150.mk
 include scripts/vt_swap.mk
@@ -149,13 +158,22 @@ ci-release15: $(ECO4_SRC)/design.json $(G1150_ECO3_SRC)/design.json
 # follows the core reset
 .PHONY: ci-release16
 ci-release16: $(ECO5_SRC)/design.json $(G1150_ECO4_SRC)/design.json
-	$(SIGNOFF) run signoff/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco5-bench
-	$(SIGNOFF) run signoff/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco4-design
+	$(SIGNOFF) run signoff/release16/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco5-bench
+	$(SIGNOFF) run signoff/release16/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco4-design
 	$(MAKE) eco5_bench_base
 	$(MAKE) eco5_handshake_bad
 
+# the core's view of the APB reset: both configurations and design descriptions, release 1.7's bench on
+# its patched sources, and its extended apb_reset run failing on release 1.6's sources
+.PHONY: ci-release17
+ci-release17: $(ECO6_SRC)/design.json $(G1150_ECO5_SRC)/design.json
+	$(SIGNOFF) run signoff/wms_eco4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco6-bench
+	$(SIGNOFF) run signoff/wms_1150_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/g1150-eco5-design
+	$(MAKE) eco6_bench_base
+
 # top-level targets of ci
-CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14 ci-release15 ci-release16
+CI_TARGETS = test mutants-signoff ci-layout ci-eco1 ci-g1150 ci-release13 ci-release14 ci-release15 ci-release16 \
+  ci-release17
 
 ci: $(CI_TARGETS)
 	@echo "ci: passed all $(words $(CI_TARGETS)) top-level targets ($(CI_TARGETS))"
@@ -238,19 +256,36 @@ define own_checks_pair
 	$(MAKE) --no-print-directory own-verdict-$(2) || status=1
 endef
 
-signoff: $(ECO5_FLOW)/final.gds $(G1150_ECO4_FLOW)/final.gds $(ECO5_SRC)/design.json $(G1150_ECO4_SRC)/design.json \
+signoff: $(ECO6_FLOW)/final.gds $(G1150_ECO5_FLOW)/final.gds $(ECO6_SRC)/design.json $(G1150_ECO5_SRC)/design.json \
+    $(ECO6_SYNTH_DIR)/wms.v $(G1150_ECO5_SYNTH_DIR)/wms.v
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) power-sources-check-release17 || status=1; \
+	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
+	$(call own_checks_pair,eco6,g1150-eco5); \
+	$(MAKE) clock-unchanged-release17 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release17 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(MAKE) eco6-table-check eco6-table-bad > $(SIGNOFF_OUT)/eco6-table-check.log 2>&1 || status=1; \
+	$(MAKE) eco4-checks-good eco4-checks-bad > $(SIGNOFF_OUT)/eco4-checks.log 2>&1 || status=1; \
+	grep -h '^clock_unchanged:\|^limit:\|^eco6-table-check:\|as it must$$\|^eco4-checks-' $(SIGNOFF_OUT)/clock-unchanged.log \
+	  $(SIGNOFF_OUT)/limiting-paths.log $(SIGNOFF_OUT)/eco6-table-check.log $(SIGNOFF_OUT)/eco4-checks.log; \
+	exit $$status
+
+# release 1.6's shipped configurations on their own layouts, with their own scripts, clock comparison,
+# limiting paths and table check; neither writes runs/signoff.csv
+.PHONY: signoff-release16
+signoff-release16: $(ECO5_FLOW)/final.gds $(G1150_ECO4_FLOW)/final.gds $(ECO5_SRC)/design.json $(G1150_ECO4_SRC)/design.json \
     $(ECO5_SYNTH_DIR)/wms.v $(G1150_ECO4_SYNTH_DIR)/wms.v
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) power-sources-check-release16 || status=1; \
-	$(call signoff_pair,$(SIGNOFF_CONFIGS)); \
+	$(call signoff_pair,wms_eco4 wms_1150_eco3,signoff/release16,nothing); \
 	$(call own_checks_pair,eco5,g1150-eco4); \
-	$(MAKE) clock-unchanged-release16 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
-	$(MAKE) limiting-paths-release16 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
+	$(MAKE) clock-unchanged-release16 > $(SIGNOFF_OUT)/clock-unchanged-release16.log 2>&1 || status=1; \
+	$(MAKE) limiting-paths-release16 > $(SIGNOFF_OUT)/limiting-paths-release16.log 2>&1 || status=1; \
 	$(MAKE) eco5-table-check > $(SIGNOFF_OUT)/eco5-table-check.log 2>&1 || status=1; \
-	$(MAKE) eco4-checks-good eco4-checks-bad > $(SIGNOFF_OUT)/eco4-checks.log 2>&1 || status=1; \
-	grep -h '^clock_unchanged:\|^limit:\|^eco5-table-check:\|as it must$$\|^eco4-checks-' $(SIGNOFF_OUT)/clock-unchanged.log \
-	  $(SIGNOFF_OUT)/limiting-paths.log $(SIGNOFF_OUT)/eco5-table-check.log $(SIGNOFF_OUT)/eco4-checks.log; \
+	grep -h '^clock_unchanged:\|^limit:\|^eco5-table-check:' $(SIGNOFF_OUT)/clock-unchanged-release16.log \
+	  $(SIGNOFF_OUT)/limiting-paths-release16.log $(SIGNOFF_OUT)/eco5-table-check.log; \
 	exit $$status
 
 # release 1.5's shipped configurations on their own layouts, with their own scripts, clock comparison,

@@ -13,7 +13,7 @@ BENCH_PERIOD_NS := 0.943
 ECO2_LEAKAGE_MAX_MW ?= 0.2491
 G1150_ECO1_LEAKAGE_MAX_MW ?= 0.2818
 
-BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3 eco5 g1150-eco4
+BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3 eco5 g1150-eco4 eco6 g1150-eco5
 
 # release 1.1, the functional ECO of the 1.0 layout
 BLOCK_eco1_DIR := $(ECO1_DIR)
@@ -126,7 +126,7 @@ BLOCK_eco5_SOURCES := $(ECO5_SRC)
 BLOCK_eco5_DESIGN := $(ECO5_SRC)/design.json
 BLOCK_eco5_SYNTH := $(ECO5_SYNTH_DIR)/wms.v
 BLOCK_eco5_PERIOD_NS := 0.943
-BLOCK_eco5_CONFIG := signoff/wms_eco4.toml
+BLOCK_eco5_CONFIG := signoff/release16/wms_eco4.toml
 BLOCK_eco5_SDC := constraints/wms_func.sdc
 BLOCK_eco5_SHIFT_SDC := $(ECO5_SHIFT_SDC)
 BLOCK_eco5_VT_TAGS := R L
@@ -140,7 +140,7 @@ BLOCK_g1150-eco4_SOURCES := $(ECO5_SRC)
 BLOCK_g1150-eco4_DESIGN := $(G1150_ECO4_SRC)/design.json
 BLOCK_g1150-eco4_SYNTH := $(G1150_ECO4_SYNTH_DIR)/wms.v
 BLOCK_g1150-eco4_PERIOD_NS := $(G1150_PERIOD_NS)
-BLOCK_g1150-eco4_CONFIG := signoff/wms_1150_eco3.toml
+BLOCK_g1150-eco4_CONFIG := signoff/release16/wms_1150_eco3.toml
 BLOCK_g1150-eco4_SDC := $(G1150_SDC)
 BLOCK_g1150-eco4_SHIFT_SDC := $(G1150_ECO5_SHIFT_SDC)
 BLOCK_g1150-eco4_VT_TAGS := $(G1150_VT_TAGS)
@@ -148,6 +148,36 @@ BLOCK_g1150-eco4_LEAKAGE_MAX_MW := $(G1150_ECO1_LEAKAGE_MAX_MW)
 BLOCK_g1150-eco4_EXTRA_CHECKS := spare_check
 BLOCK_g1150-eco4_ECO_TABLE := $(G1150_ECO4_TABLES)
 BLOCK_g1150-eco4_START := g1150-eco2
+
+# release 1.7, the core's view of the APB reset, on release 1.7's patched sources and bench; the spare
+# list and checks read the three ECOs' tables
+BLOCK_eco6_DIR := $(ECO6_DIR)
+BLOCK_eco6_SOURCES := $(ECO6_SRC)
+BLOCK_eco6_DESIGN := $(ECO6_SRC)/design.json
+BLOCK_eco6_SYNTH := $(ECO6_SYNTH_DIR)/wms.v
+BLOCK_eco6_PERIOD_NS := 0.943
+BLOCK_eco6_CONFIG := signoff/wms_eco4.toml
+BLOCK_eco6_SDC := constraints/wms_func.sdc
+BLOCK_eco6_SHIFT_SDC := $(ECO5_SHIFT_SDC)
+BLOCK_eco6_VT_TAGS := R L
+BLOCK_eco6_LEAKAGE_MAX_MW := $(ECO2_LEAKAGE_MAX_MW)
+BLOCK_eco6_EXTRA_CHECKS := spare_check
+BLOCK_eco6_ECO_TABLE := $(ECO6_TABLES)
+BLOCK_eco6_START := eco3
+
+BLOCK_g1150-eco5_DIR := $(G1150_ECO5_DIR)
+BLOCK_g1150-eco5_SOURCES := $(ECO6_SRC)
+BLOCK_g1150-eco5_DESIGN := $(G1150_ECO5_SRC)/design.json
+BLOCK_g1150-eco5_SYNTH := $(G1150_ECO5_SYNTH_DIR)/wms.v
+BLOCK_g1150-eco5_PERIOD_NS := $(G1150_PERIOD_NS)
+BLOCK_g1150-eco5_CONFIG := signoff/wms_1150_eco3.toml
+BLOCK_g1150-eco5_SDC := $(G1150_SDC)
+BLOCK_g1150-eco5_SHIFT_SDC := $(G1150_ECO5_SHIFT_SDC)
+BLOCK_g1150-eco5_VT_TAGS := $(G1150_VT_TAGS)
+BLOCK_g1150-eco5_LEAKAGE_MAX_MW := $(G1150_ECO1_LEAKAGE_MAX_MW)
+BLOCK_g1150-eco5_EXTRA_CHECKS := spare_check
+BLOCK_g1150-eco5_ECO_TABLE := $(G1150_ECO5_TABLES)
+BLOCK_g1150-eco5_START := g1150-eco2
 
 # A fact that an include order or a renamed variable left empty would point a block at the wrong files.
 $(foreach block,$(BLOCKS),$(foreach fact,DIR SOURCES DESIGN SYNTH PERIOD_NS CONFIG SDC SHIFT_SDC VT_TAGS, \
@@ -175,7 +205,7 @@ block_make = $(MAKE) --no-print-directory -f $(BLOCKS_MAKEFILE) $(addprefix -o ,
   SHIFT_SDC_FILE=$(BLOCK_$(1)_SHIFT_SDC) FUNC_SDC=$(BLOCK_$(1)_SDC) FLOW_VT_TAGS='$(BLOCK_$(1)_VT_TAGS)' \
   CHECKS_DIR=$(call block_checks,$(1)) POWER_DIR=$(call block_power,$(1)) HANDOFF_DIR=$(call block_handoff,$(1)) \
   HANDOFF_NAME=handoff STAMP_DIR=$(2)/stamps ECO1_DIR=$(2)/unused/eco1 G1150_DIR=$(2)/unused/g1150 \
-  ECO4_DIR=$(2)/unused/eco4 ECO5_DIR=$(2)/unused/eco5 CHECK_THREADS=$(CHECK_THREADS) HANDOFF_THREADS=$(HANDOFF_THREADS)
+  ECO4_DIR=$(2)/unused/eco4 ECO5_DIR=$(2)/unused/eco5 ECO6_DIR=$(2)/unused/eco6 CHECK_THREADS=$(CHECK_THREADS) HANDOFF_THREADS=$(HANDOFF_THREADS)
 block_checks_make = $(call block_make,$(1),$(call block_checks,$(1)))
 block_handoff_make = $(call block_make,$(1),$(call block_handoff,$(1))/work)
 
@@ -354,7 +384,7 @@ $(foreach sources,$(sort $(foreach block,$(BLOCKS),$(BLOCK_$(block)_SOURCES))),$
 
 # The plain hand-off targets serve the shipped blocks of every release from 1.1 on; release 1.0's keep
 # the names handoff-1.0, handoff-1.0-check and handoff-1.0-check-bad.
-HANDOFF_BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3 eco5 g1150-eco4
+HANDOFF_BLOCKS := eco1 g1150 eco2 g1150-eco1 eco3 g1150-eco2 eco4 g1150-eco3 eco5 g1150-eco4 eco6 g1150-eco5
 
 .PHONY: handoff handoff-check handoff-check-bad
 

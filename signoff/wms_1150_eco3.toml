@@ -1,21 +1,19 @@
 include = ["signoff/wms_1150_eco3.limits.toml", "signoff/wms_power.toml"]
-design = "build/g1150/eco4/src/design.json"
+design = "build/g1150/eco5/src/design.json"
 patience = 4
 
 [files]
-synth = "build/g1150/eco4/synth/wms.v"
-def = "build/g1150/eco4/flow/final.def"
-gds = "build/g1150/eco4/flow/final.gds"
+synth = "build/g1150/eco5/synth/wms.v"
+def = "build/g1150/eco5/flow/final.def"
+gds = "build/g1150/eco5/flow/final.gds"
 
-# the reset mends as a metal-only change on release 1.5's routed layout (flow/eco5.mk): spare pins move from
-# their tie nets, and existing pins from their nets, to the nets of the ECO table; no cell moves and only
-# signal wires and vias change
+# the core's view of the APB reset as a metal-only change on release 1.6's routed layout (flow/eco6.mk):
+# spare pins move from their tie nets, and existing pins from their nets, to the nets of the ECO table; no
+# cell moves and only signal wires and vias change
 [frozen]
-start = "build/g1150/eco3/flow/final.def"
+start = "build/g1150/eco4/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_*"]
-reason = "the used spare flip-flops become sinks of the clock leaves that the ECO table names, so the clock tree shows them as added sinks; every other clock cell, place and sink is kept"
 
 [[goal]]
 figure = "cells_added"
@@ -33,12 +31,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets of the ECO table: new nets, tapped nets, the clock leaves, the tie nets of the used clusters and
+# the nets of the ECO table: new nets, tapped nets, the tie nets of the used clusters and
 # the nets that lose a pin
 [[goal]]
 figure = "nets_rerouted"
-min = 17
-max = 17
+min = 9
+max = 9
 
 [[mode]]
 name = "func"
@@ -72,7 +70,7 @@ reason = "reserved bits of the SEARCH register, which are written as anything an
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "rst_n reaches only its own two-stage synchronizer, and presetn its own and, gated with prst, the first stage of the core's synchronizer of the APB domain's reset level"
+reason = "rst_n reaches only its own two-stage synchronizer, and presetn its own and, gated with prst, the first stage of the core's synchronizer of the APB domain's reset level, which holds off the core's take and nothing else"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,9 +80,9 @@ reason = "the request and acknowledge of the configuration transfer, the core's 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.xfer_op", "u_apb.xfer_config"]
-reason = "held from the request until the acknowledge, and taken by the core only on the synchronized request, whose synchronizer is held clear from before an APB reset first changes them until that reset has ended"
+reason = "held from the request until the acknowledge, and taken by the core only on the synchronized request while its view of the APB reset is low; that view is high from before an APB reset first changes them until the reset has ended"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.core_hold"]
-reason = "held from the acknowledge until the request drops, also across a core reset, which neither clears it nor lets the core take the request again, and read by the APB side only on the synchronized acknowledge"
+reason = "loaded only when the core takes a read, which it does only while it holds no acknowledge, so held from the acknowledge until the request drops; neither reset clears the acknowledge or lets the core take the request again, and the APB side reads it only on the synchronized acknowledge"

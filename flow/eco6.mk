@@ -95,3 +95,10 @@ $(ECO6_TABLES): $(ECO4_TABLE) $(ECO5_TABLE) $(ECO6_TABLE)
 
 $(G1150_ECO5_TABLES): $(G1150_ECO3_TABLE) $(G1150_ECO4_TABLE) $(G1150_ECO5_TABLE)
 	$(call eco6_tables,$(G1150_ECO3_TABLE),$(G1150_ECO4_TABLE),$(G1150_ECO5_TABLE))
+
+# pictures of both layouts with the clusters and new nets of the three ECOs (doc/images/wms_eco6.png is a
+# copy of the first)
+.PHONY: eco6-image
+eco6-image: $(ECO6_FLOW)/final.odb $(G1150_ECO5_FLOW)/final.odb $(ECO6_TABLES) $(G1150_ECO5_TABLES) $(FLOW_DIR)/eco4_image.py
+	$(call eco4_image_run,$(ECO6_FLOW),$(ECO6_TABLES),wms_eco6.png)
+	$(call eco4_image_run,$(G1150_ECO5_FLOW),$(G1150_ECO5_TABLES),wms_1150_eco5.png)

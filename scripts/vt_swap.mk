@@ -5,7 +5,7 @@
 
 # The leakage target must fail on the layout before the swap: the shipped block's own workload
 # activity (its cells keep their names) is given to the power analysis of that layout.
-LEAKAGE_BAD_POWER ?= $(call block_power,eco5)
+LEAKAGE_BAD_POWER ?= $(call block_power,eco6)
 LEAKAGE_BAD_DIR = $(BLOCK_eco2_DIR)/leakage_bad
 leakage-limit-bad:
 	@for file in $(LEAKAGE_BAD_POWER)/reference.log $(LEAKAGE_BAD_POWER)/busy.saif $(LEAKAGE_BAD_POWER)/idle.saif; do \

@@ -265,7 +265,7 @@ signoff: $(ECO6_FLOW)/final.gds $(G1150_ECO5_FLOW)/final.gds $(ECO6_SRC)/design.
 	$(call own_checks_pair,eco6,g1150-eco5); \
 	$(MAKE) clock-unchanged-release17 > $(SIGNOFF_OUT)/clock-unchanged.log 2>&1 || status=1; \
 	$(MAKE) limiting-paths-release17 > $(SIGNOFF_OUT)/limiting-paths.log 2>&1 || status=1; \
-	$(MAKE) eco6-table-check eco6-table-bad > $(SIGNOFF_OUT)/eco6-table-check.log 2>&1 || status=1; \
+	$(MAKE) eco6-table-check eco6-table-bad eco6-tables-bad > $(SIGNOFF_OUT)/eco6-table-check.log 2>&1 || status=1; \
 	$(MAKE) eco4-checks-good eco4-checks-bad > $(SIGNOFF_OUT)/eco4-checks.log 2>&1 || status=1; \
 	grep -h '^clock_unchanged:\|^limit:\|^eco6-table-check:\|as it must$$\|^eco4-checks-' $(SIGNOFF_OUT)/clock-unchanged.log \
 	  $(SIGNOFF_OUT)/limiting-paths.log $(SIGNOFF_OUT)/eco6-table-check.log $(SIGNOFF_OUT)/eco4-checks.log; \

@@ -88,12 +88,13 @@ g1150-eco5-gds: $(G1150_ECO5_FLOW)/final.gds
 # the three ECOs' rows, for the checks that read every used spare of a block
 ECO6_TABLES := $(ECO6_DIR)/table/wms_eco6_tables.csv
 G1150_ECO5_TABLES := $(ECO6_DIR)/table/wms_1150_eco5_tables.csv
-eco6_tables = mkdir -p $(dir $@); cat $(1) > $@.part; tail -n +2 $(2) >> $@.part; tail -n +2 $(3) >> $@.part; mv $@.part $@
+# A pin that this ECO moves again appears once, from its start net to its net now (flow/eco6_tables.py).
+eco6_tables = mkdir -p $(dir $@); $(PYTHON) $(FLOW_DIR)/eco6_tables.py --out $@.part $(1) $(2) $(3); mv $@.part $@
 
-$(ECO6_TABLES): $(ECO4_TABLE) $(ECO5_TABLE) $(ECO6_TABLE)
+$(ECO6_TABLES): $(ECO4_TABLE) $(ECO5_TABLE) $(ECO6_TABLE) $(FLOW_DIR)/eco6_tables.py
 	$(call eco6_tables,$(ECO4_TABLE),$(ECO5_TABLE),$(ECO6_TABLE))
 
-$(G1150_ECO5_TABLES): $(G1150_ECO3_TABLE) $(G1150_ECO4_TABLE) $(G1150_ECO5_TABLE)
+$(G1150_ECO5_TABLES): $(G1150_ECO3_TABLE) $(G1150_ECO4_TABLE) $(G1150_ECO5_TABLE) $(FLOW_DIR)/eco6_tables.py
 	$(call eco6_tables,$(G1150_ECO3_TABLE),$(G1150_ECO4_TABLE),$(G1150_ECO5_TABLE))
 
 # pictures of both layouts with the clusters and new nets of the three ECOs (doc/images/wms_eco6.png is a

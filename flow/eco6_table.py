@@ -24,7 +24,6 @@ SIGNALS = {
 # nets of release 1.6's ECO, by name
 IN_RESET = "eco5_apb_in_reset"
 IN_RESET_N = "eco5_apb_in_reset_n"
-ONE = "eco5_one"
 REQUEST_OFF = "eco6_request_off"
 TAKE_HELD = "eco6_take_held"
 
@@ -68,7 +67,7 @@ def main():
         sys.exit(f"eco6_table: release 1.6's table does not use {ack_gate}")
     tie = block.spares[gate]["tie_net"]
     report.append(f"cluster {cluster}: {gate} free, tie net {tie}; release 1.6's cells {' '.join(sorted(used_cells))}")
-    for net in (IN_RESET, IN_RESET_N, ONE, tie):
+    for net in (IN_RESET, IN_RESET_N):
         if net not in netlist.driver:
             sys.exit(f"eco6_table: no net {net} in the layout")
 
@@ -102,14 +101,18 @@ def main():
 
     moved = []
 
-    # the request synchronizer loses its clear
-    for register, old, new in ((REQ_STAGES[0], IN_RESET_N, ONE), (REQ_STAGES[1], IN_RESET, tie)):
+    # the request synchronizer loses its clear: the clear's input of each stage's two-input gate joins
+    # the gate's other input, which leaves the stage's value as before and puts no gate on a tie net
+    for register, old in ((REQ_STAGES[0], IN_RESET_N), (REQ_STAGES[1], IN_RESET)):
         instance = block.register(register)
         driver, _ = netlist.driver[netlist.cells[instance][1]["D"]]
-        hits = [pin for pin, net in netlist.cells[driver][1].items() if net == old]
-        if len(hits) != 1:
-            sys.exit(f"eco6_table: the next value of {register} has {len(hits)} pins on {old}")
-        moved.append((driver, hits[0], old, new, f"{register} is no longer cleared"))
+        master, cell_pins = netlist.cells[driver]
+        inputs = {pin: net for pin, net in cell_pins.items() if pin not in functions.get(master, {})}
+        hits = [pin for pin, net in inputs.items() if net == old]
+        if len(inputs) != 2 or len(hits) != 1:
+            sys.exit(f"eco6_table: the next value of {register} is not a two-input gate with one pin on {old}")
+        other = [net for pin, net in inputs.items() if pin != hits[0]][0]
+        moved.append((driver, hits[0], old, other, f"{register} is no longer cleared; the pin joins the gate's other input"))
 
     # the acknowledge rises only when neither reset holds it off, and the take sees no request while
     # apb_in_reset is high

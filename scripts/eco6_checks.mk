@@ -40,3 +40,18 @@ eco6-table-bad: $(ECO5_FLOW)/final.odb
 	@grep -q '^eco6_table: the next value of .* differs from the mended RTL' $(ECO6_TABLE_BAD)/table.log \
 	  || { cat $(ECO6_TABLE_BAD)/table.log; echo "eco6-table-bad: the check did not stop on the table"; exit 1; }
 	@echo "eco6-table-bad: the check stopped on a table without the take's move, as it must"
+
+# the merge of the three ECOs' tables on the tables in the wrong order: release 1.7's rows then move pins
+# from nets that the earlier tables have not yet put them on, and the merge must stop
+ECO6_TABLES_BAD = $(ECO6_DIR)/tables_bad
+
+.PHONY: eco6-tables-bad
+eco6-tables-bad:
+	@rm -rf $(ECO6_TABLES_BAD)
+	@mkdir -p $(ECO6_TABLES_BAD)
+	-$(PYTHON) $(FLOW_DIR)/eco6_tables.py --out $(ECO6_TABLES_BAD)/tables.csv $(ECO4_TABLE) $(ECO6_TABLE) $(ECO5_TABLE) \
+	  > $(ECO6_TABLES_BAD)/tables.log 2>&1
+	@test ! -e $(ECO6_TABLES_BAD)/tables.csv || { echo "eco6-tables-bad: a merged table was written"; exit 1; }
+	@grep -q '^eco6_tables: .* moves .* but the earlier table left it on' $(ECO6_TABLES_BAD)/tables.log \
+	  || { cat $(ECO6_TABLES_BAD)/tables.log; echo "eco6-tables-bad: the merge did not stop"; exit 1; }
+	@echo "eco6-tables-bad: the merge stopped on the tables in the wrong order, as it must"

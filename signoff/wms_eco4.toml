@@ -35,8 +35,8 @@ max = 0
 # the nets that lose a pin
 [[goal]]
 figure = "nets_rerouted"
-min = 9
-max = 9
+min = 10
+max = 10
 
 [[mode]]
 name = "func"

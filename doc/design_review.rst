@@ -13,8 +13,9 @@ review of the plan for release 1.3, the leakage recovery of both shipped blocks 
 threshold-voltage flavour. U1 to U4 came from the review of the plan for release 1.4, the spare cells of
 both shipped blocks, and V1 to V3 from the review of the plan for release 1.5, the metal-only functional
 ECO on both spare blocks. W1 to W4 are faults at resets found in release 1.5's RTL after its release, and
-W5 a fault of the same cause found while mending W2; release 1.6 fixes all five. No target was relaxed to
-fix a finding.
+W5 a fault of the same cause found while mending W2; release 1.6 fixes all five. W6 is a fault at resets
+found in release 1.6's RTL after its release, which release 1.7 fixes. No target was relaxed to fix a
+finding.
 
 A test is named as covering a finding only where it exists. Where the covering test or run has not been
 built or run, the row says "not run yet".
@@ -372,7 +373,7 @@ built or run, the row says "not run yet".
        a job waiting at the port runs with ``STEPS`` and ``INIT_STEP`` that SEARCH never held.
      - high
      - The core takes the APB domain's reset level (``presetn`` high and ``prst`` low) through two
-       flip-flops, ``apb_in_reset``, which holds its request synchronizer clear from before the word can
+       flip-flops, ``apb_in_reset``, and takes no request while it is high, from before the word can
        change until the APB reset has ended (specification, section Clocks and resets). Two assertions
        check that the word is steady from the ``clk`` edge before a take to the edge after it.
      - Bench run ``apb_reset`` (sweep of the APB reset's phase across the take); the assertions fire on a
@@ -382,9 +383,8 @@ built or run, the row says "not run yet".
        unreset request once the core reset ends, and the core takes a configuration from the flip-flops'
        power-up state (about one start state in eleven) while ``presetn`` is still low.
      - high
-     - The level of W3 holds the request synchronizer clear while ``presetn`` is low. The documents state
-       that ``presetn`` must be sampled low by two rising ``pclk`` edges at power-up, and not an order of
-       the resets.
+     - The level of W3 holds off the take while ``presetn`` is low. The documents state that ``presetn``
+       must be sampled low by two rising ``pclk`` edges at power-up, and not an order of the resets.
      - Bench run ``apb_reset`` from power-up; from start state 5 it fails on release 1.5's RTL
        (``make eco5_bench_base``).
    * - W5
@@ -392,7 +392,22 @@ built or run, the row says "not run yet".
        clears the core's acknowledge while the request is still up, and the core takes the read a second
        time and loads the word again at about the copying edge.
      - high
-     - The core reset no longer clears the request synchronizer or the acknowledge, and the core takes no
-       request while in reset, so an acknowledged request is never taken twice.
+     - Neither reset clears the request synchronizer or the acknowledge, and the core takes no request
+       and raises no acknowledge while in its own reset or while ``apb_in_reset`` is high, so an
+       acknowledged request is never taken twice.
      - Bench run ``core_reset``, which fails, and an assertion that fires, on a copy whose request
        synchronizer follows the core reset (``make eco5_handshake_bad``).
+   * - W6
+     - The level of W3, which cleared the request synchronizer, follows the ``presetn`` pin: it rises for
+       a ``presetn`` pulse that no ``pclk`` edge samples, and falls between the end of a pulse that one
+       edge samples and the edge at which ``prst`` rises. Each rise dropped the acknowledge while the
+       APB side still held its request, and each fall let the core take it again and reload ``core_hold``
+       near the ``pclk`` edge that copies it (W2's hazard), also in an access that no reset touched.
+     - high
+     - The level holds off the take and the acknowledge's rise and clears nothing (W5), so an unsampled
+       pulse can only delay a take, and a take between the end of a short pulse and the rise of ``prst``
+       is an ordinary one of a steady word. From two ``clk`` cycles after ``prst`` rises, one ``pclk``
+       period before it first acts, the level holds without a break until two ``clk`` cycles after it
+       ends.
+     - Bench run ``apb_reset`` (unsampled and one-edge ``presetn`` pulses swept across STATUS and
+       JOBS_DONE reads and SEARCH writes), which fails on release 1.6's RTL (``make eco6_bench_base``).

@@ -318,7 +318,9 @@ Resets. After a core reset ``job_ready`` stays low until the APB domain has tran
 so ``pclk`` must run and the APB domain must be out of reset before the first job is taken. At power-up
 ``presetn`` must be low across two rising ``pclk`` edges. The resets may then rise in either order, since
 the core takes no transfer from the APB domain while that domain's reset level, which it synchronizes
-itself, shows the reset. In ``test_mode`` both reset pins act directly on the flip-flops.
+itself, shows the reset. That level only holds transfers off and clears nothing, so a ``presetn`` pulse
+that no ``pclk`` edge samples can delay an access by the pulse's length and a few ``clk`` cycles but
+changes nothing in either domain. In ``test_mode`` both reset pins act directly on the flip-flops.
 
 APB
 ---

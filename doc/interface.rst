@@ -246,9 +246,11 @@ held in the core and do not change at an APB reset.
 The two resets may overlap and may end in either order. When an APB reset acts between the end of a core
 reset and the core's acknowledge of the configuration transfer that answers it, the core takes the
 registers' reset values (``STEPS`` 4, ``INIT_STEP`` 64), and a job waiting at the port runs with what SEARCH
-holds. A transfer that the core takes before the APB reset acts brings the whole old word. At power-up
-``presetn`` must be sampled low by two rising ``pclk`` edges, and the core takes no transfer before the APB
-reset has acted.
+holds. A transfer that the core takes before the APB reset acts brings the whole old word, and a read or
+SEARCH write that the core has taken is not taken again. A ``presetn`` pulse that no ``pclk`` edge samples
+can delay the core's part of an access by the pulse's length and up to three ``clk`` cycles, and changes
+nothing else. At power-up ``presetn`` must be sampled low by two rising ``pclk`` edges, and the core takes
+no transfer before the APB reset has acted.
 
 A STATUS or JOBS_DONE read whose transfer meets a core reset returns the value that the register held
 before the reset, or completes with ``pslverr``.

@@ -189,16 +189,30 @@ and the outcome of one that meets a core reset is given in the interface documen
 
 An APB reset sets the held transfer word to the registers' reset values (``STEPS`` 4, ``INIT_STEP`` 64)
 at the first ``pclk`` edge at which ``prst`` acts. The core sees the APB domain's reset as a level,
-``presetn`` high and ``prst`` low, taken through two flip-flops on ``clk`` (``apb_in_reset``), which holds
-the core's request synchronizer clear. The level falls as ``presetn`` falls, so it is in the core within
-two ``clk`` cycles, while ``prst`` acts only two ``pclk`` edges after its synchronizer has sampled the pin,
-and it rises two ``clk`` cycles after ``prst`` ends. A request raised before an APB reset is therefore
-either taken whole before the reset changes the word, or dropped, and the APB side's own transfer then
-brings the reset values. A job that waits at the port runs with the old word or with the reset word,
-never with a mixture. The margin rests on a ``pclk`` period longer than two ``clk`` periods and the
-synchronizer's resolution time, which 5 ns against 0.943 ns meets by about 2.5 ns. At power-up the same
-level holds the request synchronizer clear while ``presetn`` is low, so the core takes no request that the
-APB domain held before its reset acted, provided that ``presetn`` is sampled low by two rising ``pclk``
+``presetn`` high and ``prst`` low (``apb_running``), taken through two flip-flops on ``clk``
+(``apb_in_reset``). While ``apb_in_reset`` is high the core takes no request and raises no acknowledge. It
+clears nothing, so a request that the core has acknowledged stays acknowledged until the APB side drops
+it. The level falls as ``presetn`` falls, two ``pclk`` edges before ``prst`` first acts, falls again as
+``prst`` rises if the pulse has already ended, one ``pclk`` edge before ``prst`` first acts, and rises with
+the edge at which ``prst`` ends. From two ``clk`` cycles after ``prst`` rises until two ``clk`` cycles after
+it ends, ``apb_in_reset`` is high without a break. A request raised before an APB reset is therefore either
+taken whole before the reset changes the word, or not taken until the reset has cleared it, and the APB
+side's own transfer then brings the reset values. A job that waits at the port runs with the old word or
+with the reset word, never with a mixture. The margin rests on a ``pclk`` period longer than two ``clk``
+periods and the synchronizer's resolution time, which 5 ns against 0.943 ns meets by about 2.2 ns.
+
+A ``presetn`` pulse that no ``pclk`` edge samples resets nothing, but ``apb_in_reset`` follows the pin, so
+the pulse can hold off the core's take of a request for its own length and up to three ``clk`` cycles. The
+access then completes that much later and is otherwise unchanged. A pulse that one edge samples can end
+before ``prst`` rises. Between its end and that rise the APB domain still runs and the word is steady, so
+a take there is an ordinary one, and the APB reset then drops the access as it drops any access in
+progress. When a reset of one acting edge ends, the request that it cleared and the level that returns
+reach the core through synchronizers of equal length, so a request synchronizer that resolves a cycle late
+can let the core take a request that the APB side no longer holds. The word is then the reset values,
+steady since the reset acted, and brings the same settings as the register set.
+
+At power-up the same level holds off the take while ``presetn`` is low, so the core takes no request that
+the APB domain held before its reset acted, provided that ``presetn`` is sampled low by two rising ``pclk``
 edges.
 
 The core clock has three branches below root clock gates (``wms_icg`` on ``ICGx1_ASAP7_75t_R``) that stand
@@ -813,54 +827,67 @@ release record (run release-1.5).
 Reset mends
 -----------
 
-Release 1.6 mends the faults at resets of review rows W1 to W5 in both shipped blocks by a second
-metal-only ECO on release 1.5's routed layouts, with the same stage, rules and budgets as release 1.5's
-(section Metal-only ECO). The configurations keep the names ``wms_eco4`` and ``wms_1150_eco3``, whose
-locked limits they include, and now judge the new layouts, built into ``build/eco5`` and
-``build/g1150/eco4``. Release 1.5's configurations are kept in ``signoff/release15``.
+Releases 1.6 and 1.7 mend the faults at resets of review rows W1 to W6 in both shipped blocks by two more
+metal-only ECOs, each on the previous release's routed layouts, with the same stage, rules and budgets as
+release 1.5's (section Metal-only ECO). The configurations keep the names ``wms_eco4`` and
+``wms_1150_eco3``, whose locked limits they include, and now judge release 1.7's layouts, built into
+``build/eco6`` and ``build/g1150/eco5``. The configurations of releases 1.5 and 1.6 are kept in
+``signoff/release15`` and ``signoff/release16``.
 
-The RTL change is a third patch, ``eco/wms_eco5.patch``, on release 1.5's sources, and the bench's two new
-runs come with ``eco/wms_eco5_tb.patch``. The crossbar's latency assertion changes with no effect on logic.
-In the APB block the request synchronizer is cleared by ``apb_in_reset`` instead of the core reset, the
-acknowledge follows the synchronized request, the core takes no request in reset, and ``core_hold`` has no
-reset (section Clocks and resets). The clock control block gives the level ``apb_running``.
+The RTL changes are two more patches, ``eco/wms_eco5.patch`` on release 1.5's sources and
+``eco/wms_eco6.patch`` on release 1.6's, and the bench's changes come with ``eco/wms_eco5_tb.patch`` and
+``eco/wms_eco6_tb.patch``. The crossbar's latency assertion changes with no effect on logic. In the APB
+block neither reset clears the request synchronizer, the acknowledge follows the synchronized request, the
+core takes no request and raises no acknowledge in its own reset or while ``apb_in_reset`` is high, and
+``core_hold`` has no reset. The clock control block gives the level ``apb_running`` (section Clocks and
+resets).
 
-``flow/eco5_table.py`` writes the tables ``eco/wms_eco5_table.csv`` and ``eco/wms_1150_eco4_table.csv``
-from release 1.5's layouts, in the form of section Metal-only ECO with new nets named ``eco5_*``. It uses
-the nearest cluster that release 1.5 left unused and these cells of it:
+``flow/eco5_table.py`` and ``flow/eco6_table.py`` write the tables of the two ECOs
+(``eco/wms_eco5_table.csv`` and ``eco/wms_1150_eco4_table.csv``, then ``eco/wms_eco6_table.csv`` and
+``eco/wms_1150_eco5_table.csv``) from the previous release's layouts, in the form of section Metal-only
+ECO, with new nets named ``eco5_*`` and ``eco6_*``. Release 1.6 uses the nearest cluster that release 1.5
+left unused, and release 1.7 two more cells of that cluster:
 
-=========== ========================================================================================
-Cell        Function
-=========== ========================================================================================
-AND2        ``apb_running``, from a net of ``presetn`` and one of ``prst``'s complement
-SDFHx1 x2   ``apb_running_sync`` and ``apb_in_reset``, the second taking the first's QN, both on the
-            ``clk`` leaf nearest the cluster
-INVx1       ``apb_in_reset`` from the second flip-flop's QN, for the synchronizer's NOR2 stage
-INVx1       a logic one, from its input on the cluster's tie net
-AOI22       ``xfer_ack``'s next value, the synchronized request held low only while a core reset finds
-            the acknowledge low
-=========== ========================================================================================
+=========== ======= ========================================================================================
+Cell        Release Function
+=========== ======= ========================================================================================
+AND2        1.6     ``apb_running``, from a net of ``presetn`` and one of ``prst``'s complement
+SDFHx1 x2   1.6     ``apb_running_sync`` and ``apb_in_reset``, the second taking the first's QN, both on the
+                    ``clk`` leaf nearest the cluster
+INVx1       1.6     ``apb_in_reset`` from the second flip-flop's QN
+INVx1       1.6     a logic one, from its input on the cluster's tie net
+AOI22       1.6     ``xfer_ack``'s next value, the synchronized request held low only while the core reset or
+                    ``apb_in_reset`` finds the acknowledge low
+OR2         1.7     the synchronized request's complement or ``apb_in_reset``, for the take
+NAND2       1.7     the core reset or ``apb_in_reset``, from ``rst_n`` and ``apb_in_reset``'s complement, for the
+                    AOI22
+=========== ======= ========================================================================================
 
-Existing pins move as well: the core reset input of each request synchronizer stage goes to the
-``apb_in_reset`` net of its polarity, ``xfer_ack``'s D pin to the AOI22, and each input on the reset's
-complement of a gate that only ``core_hold``'s next values read goes to the logic one, so that
-``core_hold`` holds in reset through the take, which already includes the reset. Inputs on the reset itself
-stay, because with the take low they no longer reach ``core_hold``. The generator finds every net by its
-function, checks that each moved gate feeds only its registers, and checks the next values of the 37
-changed registers against the patch on 3,000 random assignments of their cones' leaves. ``make
-eco5-table-check`` shows that the committed tables are its output.
+Existing pins move as well. ``xfer_ack``'s D pin goes to the AOI22, and each input on the reset's complement
+of a gate that only ``core_hold``'s next values read goes to the logic one, so that ``core_hold`` holds in
+reset through the take, which already includes the reset. The take's input on the synchronized request goes
+to the OR2, and the AOI22's input on the core reset to the NAND2. The input of each request synchronizer
+stage that release 1.6 put on ``apb_in_reset`` joins the other input of its two-input gate, which passes the
+stage's value and puts no gate on a tie net. Each generator finds every net by its function and checks the
+next values of the changed registers against its patch on 3,000 random assignments of their cones' leaves
+(37 registers for release 1.6, and 54 for release 1.7: the request synchronizer, the acknowledge,
+``apb_running_sync`` and the 50 registers that the take loads). ``make eco5-table-check`` and ``make
+eco6-table-check`` show that the committed tables are their output, and ``make eco6-table-bad`` shows
+release 1.7's check stopping on a table without the take's move. The spare check, the layout check and the
+hand-off list read the three ECOs' rows merged, each pin once from its start net to its net now
+(``flow/eco6_tables.py``; ``make eco6-tables-bad`` shows the merge stopping on the tables in the wrong
+order).
 
-In shift mode the tester holds ``presetn`` high, which release 1.6's shift constraints
-(``constraints/wms_eco5_shift.sdc`` and its grade's copy) state as a case, so the new path into ``clk`` is
-not timed there; the functional constraints bound it by its 943 ps maximum delay. The shared shift
-constraints stay as they were, because the earlier stages' choices read shift timing that a constant
-``presetn`` changes. Every other target of section
-Metal-only ECO holds, against release 1.5's figures, and ``nets_rerouted`` is the ECO's count of changed
-nets. The spare check and the hand-off list read both ECOs' rows. The two new flip-flops are on no scan
-chain.
+In shift mode the tester holds ``presetn`` high, which the shift constraints of releases 1.6 and 1.7
+(``constraints/wms_eco5_shift.sdc`` and its grade's copy) state as a case, so the path from ``presetn`` into
+``clk`` is not timed there; the functional constraints bound it by its 943 ps maximum delay. The shared
+shift constraints stay as they were, because the earlier stages' choices read shift timing that a constant
+``presetn`` changes. Every other target of section Metal-only ECO holds, against the previous release's
+figures, and ``nets_rerouted`` is the ECO's count of changed nets. The spare check and the hand-off list
+read every ECO's rows. The two flip-flops of release 1.6 are on no scan chain.
 
-The measured outcome goes into the record of the development run (run eco5-1) and the release record
-(run release-1.6).
+The measured outcome goes into the records of the development runs (runs eco5-1 and eco6-1) and the
+release records (runs release-1.6 and release-1.7).
 
 Verification
 ------------
@@ -898,7 +925,12 @@ core_reset  One-cycle core resets over a sweep of phases across a search with ``
 apb_reset   From power-up, ``rst_n`` released after five ``clk`` edges and ``presetn`` at 40 ns with a
             job offered at once, which must run with ``STEPS`` 4 and ``INIT_STEP`` 64; then APB resets
             over a sweep of phases across the core's take of the transfer that answers a core reset,
-            each job running with the whole old word or the whole reset word
+            each job running with the whole old word or the whole reset word; then ``presetn`` pulses
+            that no ``pclk`` edge samples (1.4 ns) and that exactly one samples (5.05 ns), in 0.5 ns
+            steps from 5 to 35 ns into STATUS reads, JOBS_DONE reads and SEARCH writes while a job
+            searches (294 accesses), each access and the reads after it giving the values held, and
+            SEARCH its written or reset value; and ten JOBS_DONE reads with a result arriving during
+            the read
 =========== ==========================================================================================
 
 Level outcomes

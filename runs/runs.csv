@@ -116,3 +116,10 @@ eco5-1-own-checks,2026-12-23,4279b02,own checks,1,,,,,,,,own checks on the devel
 release-1.6-stopped-1,2026-12-23,4279b02,release build,1,,,,,,,,stopped: presetn held in the shared shift constraints moved the spare stage's placement (largest register distance 25.94 against 27.01 um); the case moved into release 1.6's own shift files,release-1.6
 ci-03f12ca,2026-12-23,03f12ca,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 9 top-level targets in 622 s,release-1.6
 release-1.6-stopped-2,2026-12-23,03f12ca,release build,1,,,,,,,,stopped: the ECO stage's tap budget failed on the presetn tap's infinite hold slack; an untimed pin now counts as no slack (47713cf),release-1.6
+eco6-1-bench,2026-12-24,edb62f1,bench,1,,,,,,,,extended apb_reset run (294 presetn-pulsed accesses and ten arrival reads): BENCH FAIL on release 1.6's sources at 0.943 and 0.870 ns (wrong JOBS_DONE reads; take_after_release); mended sources pass at both and from start states 1 to 8; sign-off bench 16 of 16 (429 s),eco6-1
+eco6-1-first-form,2026-12-24,edb62f1,sign-off,1,,,,,,,,level from both stages of the APB reset synchronizer (not committed): crossings failed on both blocks (stage 1 of the reset synchronizer feeds spare_7_ff0 and spare_5_ff0); level kept as in release 1.6,eco6-1
+eco6-1-table,2026-12-24,edb62f1,ECO table,1,,,,,,,,first table with the take's reset input on an OR2: the grade's ECO stage stopped at the tap budget on net3620 (-43.9 ps estimated); the OR2 moved to the synchronized request and a NAND2 feeds the acknowledge,eco6-1
+eco6-1-signoff,2026-12-24,edb62f1,sign-off,1,,,,,,,,first pin targets: design size structure frozen equiv crossings electrical slack clocks constrained exceptions sdc rtl pass on both; setup +11.626 ps and hold +8.922 ps on wms_eco4 as in release 1.6,eco6-1
+eco6-1-own-checks,2026-12-24,1545089,own checks,1,,,,,,,,first pin targets: spare check and layout check could not read the combined table (repeated pin) and a gate sat on a tie net; tables merged and pins joined to their gate's other input (f46c6cd),eco6-1
+release-1.7-stopped-1,2026-12-24,1545089,release build,1,,,,,,,,stopped in the layout stage when the own checks on the first pin targets failed,eco6-1
+eco6-1-final,2026-12-24,f46c6cd,sign-off,1,,,,,,,,final layouts (10 nets rerouted each): design size structure placement frozen equiv crossings slack pass on both; own checks of the 1.06 GHz block pass but leakage (0.2565 mW; idle ratio 5.31%; 47 spares used),eco6-1

@@ -135,5 +135,10 @@ Sign-off in its own folders (four cores each, the two blocks side by side):
   rows (``47 used``, largest register distance 27.01 um). The grade's own checks were left to the release
   run.
 
+Sign-off's ``size``, ``slack``, ``exceptions``, ``constrained``, ``sdc`` and ``clocks`` checks were then run
+on both final layouts with ``--record``; all six passed on both, and of the recorded figures only the
+synthesis cell counts moved (53,702 and 54,127 against 53,616 and 54,391; setup +11.626 and +2.417 ps,
+hold +8.922 and +10.903 ps, 17 exceptions with 352 excepted endpoints each, as in release 1.6).
+
 A first release build, on commit 1545089, was stopped in its layout stage when the own checks above
 failed on the first pin targets.

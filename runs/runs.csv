@@ -123,3 +123,4 @@ eco6-1-signoff,2026-12-24,edb62f1,sign-off,1,,,,,,,,first pin targets: design si
 eco6-1-own-checks,2026-12-24,1545089,own checks,1,,,,,,,,first pin targets: spare check and layout check could not read the combined table (repeated pin) and a gate sat on a tie net; tables merged and pins joined to their gate's other input (f46c6cd),eco6-1
 release-1.7-stopped-1,2026-12-24,1545089,release build,1,,,,,,,,stopped in the layout stage when the own checks on the first pin targets failed,eco6-1
 eco6-1-final,2026-12-24,f46c6cd,sign-off,1,,,,,,,,final layouts (10 nets rerouted each): design size structure placement frozen equiv crossings slack pass on both; own checks of the 1.06 GHz block pass but leakage (0.2565 mW; idle ratio 5.31%; 47 spares used),eco6-1
+eco6-1-record,2026-12-24,f46c6cd,sign-off,1,,,,,,,,signoff --only size slack exceptions constrained sdc clocks --record on both final ECO layouts: all six pass on both; only synth_cells moved (53702 and 54127 against 53616 and 54391); setup +11.626 and +2.417 ps; hold +8.922 and +10.903 ps,eco6-1

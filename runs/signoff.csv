@@ -91,7 +91,7 @@ wms_1150_eco3,max_delays_ns,0.87
 wms_1150_eco3,period_ns,0.87
 wms_1150_eco3,power_mw,100.337
 wms_1150_eco3,setup_slack_ns,0.002417
-wms_1150_eco3,synth_cells,54391
+wms_1150_eco3,synth_cells,54127
 wms_1150_eco3,timed_endpoints,53933
 wms_1150_eco3,wire_length_um,478534
 wms_eco1,bench_busy_end_ns,197547
@@ -167,6 +167,6 @@ wms_eco4,max_delays_ns,0.943
 wms_eco4,period_ns,0.943
 wms_eco4,power_mw,94.6535
 wms_eco4,setup_slack_ns,0.011626
-wms_eco4,synth_cells,53616
+wms_eco4,synth_cells,53702
 wms_eco4,timed_endpoints,53933
 wms_eco4,wire_length_um,477540

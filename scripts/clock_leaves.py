@@ -21,13 +21,13 @@ class CheckError(Exception):
     pass
 
 
-def read_csv(path, what):
+def read_csv(path, what, header_only=False):
     try:
         with open(path, newline="", encoding="utf-8") as handle:
             records = list(csv.reader(handle, strict=True))
     except (OSError, UnicodeDecodeError, csv.Error) as error:
         raise CheckError(f"{what} {path}: {error}")
-    if len(records) < 2:
+    if len(records) < (1 if header_only else 2):
         raise CheckError(f"{what} {path} has no rows")
     return records[0], records[1:]
 
@@ -62,8 +62,9 @@ def read_sinks(path):
     return corners, sinks
 
 
+# a stage that loads no leaf writes the header alone, and the table must then give no CLK row
 def read_leaves(path, corners):
-    header, records = read_csv(path, "leaf list")
+    header, records = read_csv(path, "leaf list", header_only=True)
     if header != LEAF_COLUMNS:
         raise CheckError(f"leaf list {path} has columns {','.join(header)}, not {','.join(LEAF_COLUMNS)}")
     leaves = {}

@@ -172,6 +172,14 @@ eco4-checks-bad:
 	@grep -q '^FAIL: clknet_leaf_86__013117_ SS: .*tolerance 0.000)$$' $(ECO4_CASES_DIR)/bad/tight_leaves.log \
 	  || { echo "the clock comparison failed tight_leaves on another line"; exit 1; }
 
+	@echo "case empty_leaves: the stage's leaf list gives no leaf while the table loads one"
+	@if $(call clock_leaves,$(eco4_start_sinks),$(eco4_good_sinks),$(ECO4_CASES)/good_table.csv,$(ECO4_CASES)/empty_leaves.csv,$(ECO4_CASES_DIR)/bad/empty_leaves.log); then \
+	  echo "the clock comparison passed a leaf list without the loaded leaf"; exit 1; \
+	fi
+	@grep -E '^(FAIL|clock_unchanged):' $(ECO4_CASES_DIR)/bad/empty_leaves.log
+	@grep -q "^FAIL: the ECO table loads clknet_leaf_86__013117_ with 1 sinks, which the stage's leaf list does not give$$" \
+	  $(ECO4_CASES_DIR)/bad/empty_leaves.log || { echo "the clock comparison failed empty_leaves on another line"; exit 1; }
+
 	@echo "case wrong_list: a hand-off list written from the wrong_net table"
 	@mkdir -p $(ECO4_CASES_DIR)/bad/handoff/work
 	@$(call spare_list_write,$(ECO4_CASES_FROM)/spares.csv,$(ECO4_CASES)/wrong_net_table.csv,$(ECO4_CASES_DIR)/bad/handoff/wms.spares.csv)

@@ -343,13 +343,13 @@ own-verdict-$(1):
 clock-skew-$(1): layout-$(1)
 	$$(call block_check_clock_skew,$(1))
 
-handoff-$(1): layout-$(1) $(BLOCK_$(1)_DESIGN)
+handoff-$(1): layout-$(1) $(BLOCK_$(1)_DESIGN) $(BLOCK_$(1)_ECO_TABLE)
 	+$$(call block_handoff_make,$(1)) handoff
 	$(if $(BLOCK_$(1)_ECO_TABLE),$$(if $$(value spare_list_write),,echo "handoff: spare_list_write is not defined"; exit 1; )$$(call spare_list_write,$(call block_flow,$(BLOCK_$(1)_START))/spares.csv,$(BLOCK_$(1)_ECO_TABLE),$(call \
 	  block_handoff,$(1))/wms.spares.csv),$(if $(call block_spares,$(1)),cp $(call block_flow,$(1))/spares.csv $(call \
 	  block_handoff,$(1))/wms.spares.csv))
 
-handoff-check-$(1): layout-$(1) $(BLOCK_$(1)_DESIGN)
+handoff-check-$(1): layout-$(1) $(BLOCK_$(1)_DESIGN) $(BLOCK_$(1)_ECO_TABLE)
 	+$$(call block_handoff_make,$(1)) handoff-check
 	$(if $(call block_spares,$(1)),@$$(call spare_list_check,$(call block_flow,$(1)),$(call \
 	  block_handoff,$(1)),$(BLOCK_$(1)_ECO_TABLE)))

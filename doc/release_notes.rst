@@ -2,11 +2,61 @@ Thamesbank-WMS release notes
 ============================
 
 Thamesbank-WMS is one flat block, ``wms``, in ASAP7 with 18 ``fakeram_256x64`` macros. Every release is a
-routed block built from this repository, which rebuilds releases 1.0 to 1.5 byte for byte. The releases
+routed block built from this repository, which rebuilds releases 1.0 to 1.6 byte for byte. The releases
 share the repository's RTL, constraint bodies and flow scripts. The 1.1 change lives in
 ``eco/wms_eco1.patch``, release 1.3's in the swap stage, ``flow/vt_swap.tcl``, release 1.5's in
-``eco/wms_eco4.patch`` and release 1.6's in ``eco/wms_eco5.patch``, each with its ECO tables beside it.
+``eco/wms_eco4.patch``, release 1.6's in ``eco/wms_eco5.patch`` and release 1.7's in ``eco/wms_eco6.patch``,
+each with its ECO tables beside it.
 Every figure names the run in ``runs/`` that measured it.
+
+Release 1.7: the core's view of the APB reset
+---------------------------------------------
+
+Release 1.7 mends a sixth fault at resets in both shipped blocks of release 1.6, again in the metal layers
+alone (design review, row W6). In release 1.6 the core's view of the APB reset, which follows the
+``presetn`` pin, cleared the core's request synchronizer, so a ``presetn`` pulse that no ``pclk`` edge
+samples, or a 5.05 ns pulse that ends before ``prst`` rises, dropped the acknowledge of a transfer in
+progress and let the core take the same request again and reload the read word near the edge at which the
+APB side copies it. In release 1.7 the view only holds off the core's take and the rise of its
+acknowledge and clears nothing: an acknowledged request is never taken again, and an unsampled pulse can
+only delay an access by its own length and a few ``clk`` cycles. The power-up rule is unchanged. The
+configurations keep the names ``wms_eco4`` and ``wms_1150_eco3`` and now judge the new layouts; release
+1.6's are in ``signoff/release16``. The bench's ``apb_reset`` run gains sweeps of unsampled and one-edge
+``presetn`` pulses over STATUS and JOBS_DONE reads and SEARCH writes, which fail on release 1.6's sources.
+The specification describes the change in its sections Clocks and resets and Reset mends. The development
+run is eco6-1 and the release run release-1.7.
+
+=========================================== ============================== ==============================
+Figure (run release-1.7)                    ``wms_eco4``                   ``wms_1150_eco3``
+=========================================== ============================== ==============================
+ECO table rows, spares used, cluster        10, 2, 7                       10, 2, 5
+existing pins moved                         4                              4
+new nets, existing nets changed             2, 8                           2, 8
+cells added, removed, resized, moved        0, 0, 0, 0                     0, 0, 0, 0
+nets rerouted                               10                             10
+sign-off setup at SS (release 1.6)          +11.63 ps (+11.63)             +2.42 ps (+2.42)
+sign-off hold at FF (release 1.6)           +8.92 ps (+8.92)               +10.90 ps (+10.90)
+clock sinks, largest change at SS or FF     0.20 ps                        0.15 ps
+idle-window leakage at SS (release 1.6)     0.2565 mW (0.2565)             0.2769 mW (0.2769)
+=========================================== ============================== ==============================
+
+Closed in release 1.7: the sixth fault at resets, with the ``apb_reset`` run's new sweeps failing before
+the mend; the ECO tables and their generator with a check of every changed register's next value; the
+three ECOs' tables merged for the spare check, the layout check and the hand-off list; both ECO layouts
+with exact goals and release 1.6's final DEF frozen; the crossing reasons of both configurations, true of
+the mended design.
+
+Open in release 1.7: the 1.06 GHz block's leakage target, 0.2565 mW against 0.2491 mW, held by the row
+``leakage_wms_eco4``. Listed weaknesses: the core's view of the APB reset still follows the ``presetn``
+pin, because sign-off's crossing check refuses the first stage of the APB reset synchronizer as a source
+and the second alone is not known at power-up, so a pulse that no ``pclk`` edge samples can delay an
+access by its length and a few ``clk`` cycles; after a pulse that one ``pclk`` edge samples an access can
+complete at the edge where the APB reset first acts, with ``pready`` high while ``prst`` is high, which the
+interface document does not describe; the documents give two synchronizer stages for the resets but not
+for the acknowledge, on which the bench's JOBS_DONE bound rests; the eight spare flip-flops that the ECOs
+use are on no scan chain; the earlier weaknesses of release 1.6 that this release does not change (random
+start states, one lane count, mixed transfer-word bits only through the assertions, earlier
+configurations' crossing reasons, estimates) still stand.
 
 Release 1.6: reset mends
 ------------------------

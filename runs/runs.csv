@@ -124,3 +124,7 @@ eco6-1-own-checks,2026-12-24,1545089,own checks,1,,,,,,,,first pin targets: spar
 release-1.7-stopped-1,2026-12-24,1545089,release build,1,,,,,,,,stopped in the layout stage when the own checks on the first pin targets failed,eco6-1
 eco6-1-final,2026-12-24,f46c6cd,sign-off,1,,,,,,,,final layouts (10 nets rerouted each): design size structure placement frozen equiv crossings slack pass on both; own checks of the 1.06 GHz block pass but leakage (0.2565 mW; idle ratio 5.31%; 47 spares used),eco6-1
 eco6-1-record,2026-12-24,f46c6cd,sign-off,1,,,,,,,,signoff --only size slack exceptions constrained sdc clocks --record on both final ECO layouts: all six pass on both; only synth_cells moved (53702 and 54127 against 53616 and 54391); setup +11.626 and +2.417 ps; hold +8.922 and +10.903 ps,eco6-1
+release-1.7-stopped-2,2026-12-24,f46c6cd,release build,1,,,,,,,,make signoff: SIGNOFF PASS on both (29 each; lock not applicable in that clone's place) and own checks as release 1.7; clock comparison could not read the empty leaf list (exit 1); fixed in 3071d7f,release-1.7
+release-1.7-signoff,2026-12-24,3071d7f,sign-off,1,,,,,,,,make signoff SIGNOFF_FLAGS=--release in a clean clone: wms_eco4 and wms_1150_eco3 SIGNOFF PASS 30 each (lock included); own checks OPEN (leakage only) and PASS 8; clock comparison 0.199 and 0.145 ps; table checks and failing cases pass; 6215 s; peak 36.3 GB,release-1.7
+ci-3071d7f,2026-12-24,3071d7f,ci,1,,,,,,,,.ci/run on a clean clone with an empty HOME and an otherwise empty environment: ci passed all 10 top-level targets in 661 s (ci-release17 included),release-1.7
+release-1.7-handoff,2026-12-24,b9e5b6e,hand-off,1,,,,,,,,make handoff handoff-check in the release clone brought to b9e5b6e (the first try on 3071d7f stopped: release 1.6's combined table was not built): twelve blocks read back; spare lists equal their databases; pin orders equal 1.0's; 504 s; pin-order bad cases fail as they must,release-1.7

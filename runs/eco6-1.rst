@@ -1,5 +1,5 @@
 Run eco6-1: the core's view of the APB reset as a metal-only ECO (release 1.7, development)
-==========================================================================================
+===========================================================================================
 
 Release 1.6 cleared the core's request synchronizer with ``apb_in_reset``, the core's copy of a level
 that follows the ``presetn`` pin (``presetn`` high and ``prst`` low). A ``presetn`` pulse that no ``pclk``
